@@ -29,3 +29,7 @@ set_max_delay 8.70 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 set_max_delay 8.70 -ignore_clock_latency -from [one_register {u_tap.test_mode*}]
 set_false_path -hold -from [one_register {u_tap.test_mode*}]
+
+# Fanout
+# The Liberty limit of 8, which repair otherwise leaves to the timing checks
+set_max_fanout 8 [current_design]

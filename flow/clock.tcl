@@ -1,6 +1,11 @@
 # Agate-BHD timing repair after the clock tree
 
 source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+# Hold every clock net to the Liberty fanout limit of 8. The tree builder
+# leaves the root of a small tree driving 16 branch buffers.
+split_clock_nets 8
 
 # Port delays count from the mean arrival of the built tree (at_mean_arrival),
 # so read the constraints again now that it stands, and only then repair.

@@ -67,8 +67,18 @@ export PRE_IO_PLACEMENT_TCL   = $(BHD_INPUTS)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(BHD_INPUTS)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(BHD_INPUTS)/flow/connect_supplies.tcl
 export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
+
+# Hold is repaired to 0.15 ns, because extraction after detailed routing read
+# hold up to 0.35 ns worse than the global-route estimate (runs/04), most of it
+# at SRAM data inputs whose hold time is 0.55 to 0.82 ns at the slow corner.
+# The ECO stage repairs what is left on the routed database.
+export HOLD_SLACK_MARGIN      = 0.15
+
+# Slew and capacitance are repaired 20% inside their limits, so that the
+# longer routed wires into the SRAM inputs stay inside the macro's limit.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # Each SRAM output register is held beside its macro's DOUT pin through global
 # placement, because the read leaves about 1 ns of the cycle.
@@ -79,9 +89,13 @@ export PRE_RESIZE_TCL         = $(BHD_INPUTS)/flow/dout_release.tcl
 # The Liberty fanout limit of 8 binds the tree too, and CTS_ARGS replaces
 # every stock argument, so the cluster size is given here again. The stock
 # choice of sg13g2_buf_16 on every level, with dummy loads for balance, made
-# the tree large and hungry: sg13g2_buf_8 drives 300 um of trunk a stage.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 300 \
+# the tree large and hungry, so the tree uses sg13g2_buf_4 and sg13g2_buf_8.
+# Repeaters every 150 um and clusters within 50 um keep clock-pin slew under
+# 150 ps at the typical corner, which 300 um and 60 um missed (204 ps, runs/04).
+# Level balancing keeps the gated branches, whose depths differ by up to three
+# buffers, near the same insertion delay.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 150 \
   -buf_list "sg13g2_buf_4 sg13g2_buf_8" -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BHD_INPUTS)/flow/clock.tcl

@@ -20,8 +20,10 @@ STAGES = {
     "place": (["Placement"], ["flow/pins.tcl", "flow/macros.tcl", "flow/connect_supplies.tcl",
                               "flow/scan_stitch.tcl", "flow/dout_registers.tcl",
                               "flow/dout_release.tcl"]),
-    "cts": (["Clock tree"], ["flow/clock.tcl"]),
+    "cts": (["Clock tree"], ["flow/clock.tcl", "flow/clock_nets.tcl"]),
     "route": (["Routing"], ["flow/metal_fill.json"]),
+    "eco": ([], ["flow/eco.tcl", "flow/clock_nets.tcl", "constraints/bhd_flow.sdc",
+                 "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "checks": ([], ["constraints/*.sdc", "flow/check_stage.tcl"]),
 }
 
