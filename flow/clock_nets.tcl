@@ -25,11 +25,12 @@ proc split_clock_net {net limit} {
       lassign $member member_x member_y iterm
       set x [expr {$x + $member_x}]
       set y [expr {$y + $member_y}]
-      lappend pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      # Database names keep the netlist escapes, so they serve as pin patterns
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     set x [expr {$x / [llength $members] / $dbu}]
     set y [expr {$y / [llength $members] / $dbu}]
-    insert_buffer -net [$net getName] -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
       -location [list $x $y] -buffer_name "clksplit_${group}_[$net getId]" -net_name "clksplit_[$net getId]"
   }
   puts "split_clock_net: [$net getName], $count loads in $groups groups"
