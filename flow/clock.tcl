@@ -11,6 +11,10 @@ split_clock_nets 8
 # so read the constraints again now that it stands, and only then repair.
 set ::clock_tree_built 1
 source $::env(BHD_FLOW_SDC)
+
+# Bring the gated branches within 0.1 ns of the latest one
+align_gated_branches 0.10 10
+source $::env(BHD_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

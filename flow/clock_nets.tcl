@@ -52,3 +52,75 @@ proc split_clock_nets {limit} {
   }
   puts "split_clock_nets: $split clock nets over a fanout of $limit"
 }
+
+# Return the clock gate above a register clock pin, or an empty string for a
+# register on the free tree
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match "*slgcp*" [[$inst getMaster] getName]]} { return $inst }
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} { set input $candidate }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean arrival of the registers below each core_clk gate, as a dict
+proc gate_arrivals {} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set gate [gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} continue
+    dict incr counts $gate
+    dict set sums $gate [expr {([dict exists $sums $gate] ? [dict get $sums $gate] : 0.0) + $arrival}]
+  }
+  set means [dict create]
+  dict for {gate count} $counts {
+    dict set means $gate [expr {[dict get $sums $gate] / $count}]
+  }
+  return $means
+}
+
+# Delay early gated branches towards the latest one. The tree builder
+# balances gated branches coarsely, and core_clk port registers must lie
+# within 0.5 ns of the mean arrival. Each round puts one sg13g2_buf_4 ahead of
+# the clock pin of every gate whose registers are reached more than the
+# tolerance before the latest branch.
+proc align_gated_branches {tolerance rounds} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means [gate_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set delayed 0
+    dict for {gate mean} $means {
+      if {$latest - $mean <= $tolerance} continue
+      set clock_pin [$gate findITerm CLK]
+      lassign [$clock_pin getAvgXY] found x y
+      insert_buffer -net [[$clock_pin getNet] getName] \
+        -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "clkalign_${round}_[$gate getId]" -net_name "clkalign_${round}_[$gate getId]"
+      incr delayed
+    }
+    puts [format "align_gated_branches: round %d, latest branch %.3f ns, %d gates delayed" $round $latest $delayed]
+    if {!$delayed} break
+  }
+  estimate_parasitics -placement
+  dict for {gate mean} [gate_arrivals] {
+    puts [format "align_gated_branches: %s mean arrival %.3f ns" [$gate getName] $mean]
+  }
+}

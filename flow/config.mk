@@ -92,9 +92,9 @@ export PRE_RESIZE_TCL         = $(BHD_INPUTS)/flow/dout_release.tcl
 # the tree large and hungry, so the tree uses sg13g2_buf_4 and sg13g2_buf_8.
 # Repeaters every 150 um and clusters within 50 um keep clock-pin slew under
 # 150 ps at the typical corner, which 300 um and 60 um missed (204 ps, runs/04).
-# Level balancing keeps the gated branches, whose depths differ by up to three
-# buffers, near the same insertion delay.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# Gated branches are aligned after the tree by flow/clock.tcl, because level
+# balancing (-balance_levels) widened the core_clk spread from 1.10 to 1.48 ns.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 150 \
   -buf_list "sg13g2_buf_4 sg13g2_buf_8" -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
