@@ -399,6 +399,32 @@ Only the reset synchronizers, the crossing synchronizers, the dwell counter
 the ungated clock. On pclk, the APB read-data register sits behind a gate that
 opens only during an access.
 
+Clock tree
+----------
+
+The flow builds each tree from sg13g2_buf_4 and sg13g2_buf_8, with leaf
+clusters of at most eight sinks within 50 um and a repeater every 150 um,
+because the Liberty fanout limit of 8 holds on clock nets too and clock-pin
+slew must stay under 150 ps at the typical corner. The tree builder leaves the
+root of a small tree (pclk, tck, report) driving 16 branch buffers, so every
+clock net with more than eight loads is split into groups of eight, each behind
+its own sg13g2_buf_8. Every load of such a net gets the same extra stage.
+
+The tree builder balances the gated branches against each other only
+coarsely. On the first routed block the core_clk arrivals spread over 1.1 ns
+at the slow corner, and registers at the ports missed the sign-off limit of
+0.5 ns from the mean arrival. After the tree is built, the flow therefore
+measures the mean arrival below every core_clk gate and puts sg13g2_buf_4
+stages ahead of the gates whose branches are reached more than 0.1 ns before
+the latest one. The port delays then count from the mean arrival of the built
+tree, and timing is repaired.
+
+Hold is repaired with 0.15 ns of margin after the tree and at global route,
+because extraction after detailed routing reads hold up to 0.35 ns worse than
+the estimates. An ECO stage on the routed database then repairs slew,
+capacitance, clock fanout and hold (0.10 ns of margin) with extracted
+parasitics, and routes the block again on its global routes.
+
 In a dwell that the plan leaves unsearched, only the dwell counter and the
 ungated flip-flops toggle. Standard-cell power in such dwells must be at most
 15% of full load. Full load is the power averaged over whole dwells when every
