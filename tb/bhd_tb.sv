@@ -185,6 +185,7 @@ module bhd_tb;
       "workload": watchdog_ns = 5.0e6;
       "detect":   watchdog_ns = 6.0e6;
       "plan":     watchdog_ns = 3.0e6;
+      "spacing":  watchdog_ns = 3.0e7;
       default:    watchdog_ns = 2.0e6;
     endcase
     if (engines == 1) watchdog_ns = 2.0 * watchdog_ns;

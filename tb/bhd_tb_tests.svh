@@ -35,6 +35,16 @@
     item.user_at = -1;
     item.outcome = OUT_NONE;
     item.tag = next_tag++;
+
+    // A superframe start must follow dwell 255, and the dwell start after dwell 255 must be a
+    // superframe start. Either mistake is a framing error, which drops the index and any commit
+    // taken in dwell 255.
+    if (index_valid_expected && user[0] && (user[1] != (last_dwell == 255))) begin
+      index_valid_expected = 1'b0;
+      commit_will_swap = 1'b0;
+      return item;
+    end
+
     if (user[1]) begin
       prefetched = index_valid_expected && last_dwell == 255;
       index_valid_expected = 1'b1;
@@ -647,12 +657,19 @@
 
   // ---------------------------------------------------------------- spacing
 
+  // Dwells of 16 samples keep the 65,537 dwells of the saturation phase near 9 ms, and leave
+  // 7 samples between the prefetch at sample 8 and the next dwell start
+  localparam int ABORT_DWELL = 16;
+
   task automatic test_spacing();
     dwell_t first;
     dwell_t late;
     dwell_t dropped;
     dwell_t abandoned;
     dwell_t after;
+    dwell_t item;
+    int abort_dwells = 0;
+    int abort_stops [3] = '{65534, 65535, 65537};
 
     plan_clear();
     plan_shadow[1] = plan_entry(1'b1, 16, 40);
@@ -687,12 +704,40 @@
     apb_write(ADDR_LATE, 32'hFFFF_FFFF);
     apb_write(ADDR_ABORT, 32'h1);
     expect_counters(0, 0, 0, 0, "after clearing the counters");
+
+    // Search every dwell at an offset past its end, so that each dwell start abandons the window
+    // of the dwell before it
+    note("PHASE ABORT_COUNT saturation");
+    for (int d = 0; d < 256; d++) plan_shadow[d] = plan_entry(1'b1, 1000, 40);
+    push_dwell_255_paused(4);
+    commit_before_prefetch();
+    for (int k = 0; k < 3; k++) begin
+      while (abort_dwells <= abort_stops[k]) begin
+        item = make_dwell(ABORT_DWELL, abort_dwells % 256 == 0 ? 2'b11 : 2'b01);
+        if (item.outcome != OUT_ABORT)
+          fail($sformatf("bench: dwell %0d is not predicted as abandoned", item.dwell));
+        if (abort_dwells == abort_stops[k]) item.pause_at = 4;
+        push_dwell(item);
+        abort_dwells++;
+        while (dwell_queue.size() > 512) core_cycles(256);
+      end
+      wait_pause();
+      note($sformatf("%0d windows abandoned", abort_stops[k]));
+      apb_expect(ADDR_ABORT, abort_stops[k] > 32'hFFFF ? 32'hFFFF : 32'(abort_stops[k]), 32'hFFFF_FFFF,
+                 "ABORT near saturation");
+      stream_paused = 1'b0;
+    end
+    wait_stream_idle();
+    expect_counters(0, 0, 0, 16'hFFFF, "after saturation");
+    apb_write(ADDR_ABORT, 32'h0);
+    expect_counters(0, 0, 0, 0, "after clearing the saturated ABORT");
   endtask
 
   // ---------------------------------------------------------------- plan
 
   task automatic test_plan();
     dwell_t start_item;
+    dwell_t cut;
     int lengths [5];
     int shadow_check [7] = '{0, 1, 2, 3, 128, 254, 255};
 
@@ -775,6 +820,81 @@
     wait_stream_idle();
     wait_reports(2 * latency_bound);
     expect_counters(0, 0, 0, 0, "after the plan changes");
+
+    // Plan B searches dwells 1 and 2, so the two dwells after the early start would give
+    // reports if the index survived it
+    note("PHASE superframe start before dwell 255 has ended");
+    push_short_dwells_to(255);
+    push_dwell(make_dwell(SHORT_DWELL, 2'b11));
+    cut = make_dwell(1000);
+    if (cut.outcome != OUT_ABORT) fail("bench: dwell 1 is not predicted as abandoned");
+    push_dwell(cut);
+    push_dwell(make_dwell(2300, 2'b11));
+    push_dwell(make_dwell(2300));
+    push_dwell(make_dwell(2300));
+    wait_stream_idle();
+    core_cycles(20);
+    apb_expect(ADDR_STATUS, 32'h0000_0011, 32'h0000_0217, "STATUS after an early superframe start");
+    expect_counters(0, 0, 0, 1, "after an early superframe start");
+    apb_write(ADDR_STATUS, 32'h0000_0010);
+    apb_write(ADDR_ABORT, 32'h0);
+
+    note("PHASE superframe start after the framing error");
+    push_dwell(make_dwell(SHORT_DWELL, 2'b11));
+    push_dwell(make_dwell(2300, 2'b01, burst_slot(19, 7, 400, 20, 20)));
+    push_short_dwells_to(3);
+    wait_stream_idle();
+    wait_reports(2 * latency_bound);
+    apb_expect(ADDR_STATUS, 32'h0000_0001, 32'h0000_0217, "STATUS after the superframe start");
+    expect_counters(0, 0, 0, 1, "with dwell 2 of plan B cut short");
+    apb_write(ADDR_ABORT, 32'h0);
+
+    // Commit plan A, which is still in the shadow copy, and let the prefetch in dwell 255
+    // take it. Plan A searches dwell 0 at offset 0, so a dwell start taken as dwell 0 would report.
+    note("PHASE commit taken in dwell 255, then a dwell start without tuser[1]");
+    push_dwell_255_paused(4);
+    wait_pause();
+    apb_write(ADDR_COMMIT, 32'd1);
+    expect_status_bit(COMMIT_PENDING, 1'b1, "commit_pending after COMMIT");
+    commit_will_swap = 1'b1;
+    stream_paused = 1'b0;
+    push_dwell(make_dwell(2200));
+    if (commit_will_swap) fail("bench: the commit survives a 257th dwell start");
+    push_dwell(make_dwell(2200));
+    wait_stream_idle();
+    core_cycles(20);
+    apb_expect(ADDR_STATUS, 32'h0000_0013, 32'h0000_0217, "STATUS after a 257th dwell start");
+    apb_write(ADDR_PLAN + 12'd4, plan_entry(1'b1, 1, 1), 1'b1);
+    apb_expect(ADDR_PLAN + 12'd4, plan_shadow[1], 32'hFFFF_FFFF, "shadow entry 1 after a refused write");
+    expect_counters(0, 0, 0, 0, "after a 257th dwell start");
+    apb_write(ADDR_STATUS, 32'h0000_0010);
+
+    // Plan B stays active, so dwell 1 is searched, which plan A would not do
+    note("PHASE superframe start with the commit still pending");
+    start_item = make_dwell(SHORT_DWELL, 2'b11);
+    push_dwell(start_item);
+    push_dwell(make_dwell(2300, 2'b01, burst_slot(26, 0, 1300, 20, 20)));
+    push_short_dwells_to(3);
+    wait_dwell_start(start_item.tag);
+    core_cycles(8);
+    apb_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0017, "STATUS with the commit still pending");
+    wait_stream_idle();
+    wait_reports(2 * latency_bound);
+    expect_counters(0, 0, 0, 1, "with dwell 2 of plan B cut short again");
+    apb_write(ADDR_ABORT, 32'h0);
+
+    note("PHASE swap after the next dwell 255");
+    push_dwell_255_paused(4);
+    wait_pause();
+    commit_will_swap = 1'b1;
+    stream_paused = 1'b0;
+    start_item = make_dwell(2100, 2'b11, burst_slot(5, 3, 0, 20, 20));
+    push_dwell(start_item);
+    push_dwell(make_dwell(SHORT_DWELL));
+    check_swapped(start_item.tag);
+    wait_stream_idle();
+    wait_reports(2 * latency_bound);
+    expect_counters(0, 0, 0, 0, "after the framing errors");
   endtask
 
   // ---------------------------------------------------------------- MBIST
