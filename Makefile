@@ -28,7 +28,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 include flow.mk
 include checks.mk
@@ -36,15 +36,19 @@ include checks.mk
 # The landing checks: model, bench with mutants, flow to placement, early sign-off, floorplan
 ci: check-model function place early check-floorplan
 
-# Full rebuild to GDS, then the sign-off command and the project's own checks on
-# the final netlist. Every step runs, and the target fails if any of them failed.
-FINAL_DB      := build/flow/orfs/results/ihp-sg13g2/bhd/base/6_final.odb
-FINAL_NETLIST := build/flow/orfs/results/ihp-sg13g2/bhd/base/6_final.v
-FINAL_SPEF    := build/signoff/bhd/parasitics/slow.spef
+# Full rebuild to GDS, ECO included, then the sign-off command and the
+# project's own checks on the final netlist. Every step runs, and the target
+# fails if any of them failed.
+FINAL_RESULTS := build/flow/orfs/results/ihp-sg13g2/bhd/eco
+FINAL_DB      := $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF    := build/signoff/bhd/parasitics/slow_1p08V_125C.spef
+FINAL_CHAINS  := build/flow/orfs/results/ihp-sg13g2/bhd/base/scan_chains.txt
 
 own-final:
 	status=0; \
-	for target in "bist-netlist NETLIST=$(FINAL_NETLIST)" "reset-x NETLIST=$(FINAL_NETLIST)" \
+	for target in "scan-chains DB=$(FINAL_DB)" "scan-shift NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS)" \
+	  "bist-netlist NETLIST=$(FINAL_NETLIST)" "reset-x NETLIST=$(FINAL_NETLIST)" \
 	  "idle-power NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF)" "hold-area DB=$(FINAL_DB)" \
 	  "clock-report DB=$(FINAL_DB)"; do \
 	  echo "own check: $$target"; \
@@ -52,7 +56,7 @@ own-final:
 	done; \
 	exit $$status
 
-signoff: final
+signoff: eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bhd || status=1; \
 	$(MAKE) --no-print-directory own-final || status=1; \

@@ -14,7 +14,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BHD_ORFS) \
   BHD_RTL="$(BHD_RTL)" NUM_CORES=8
 
-.PHONY: flow-inputs synth floorplan place cts route final early check-floorplan core-size
+.PHONY: flow-inputs synth floorplan place cts route final eco early check-floorplan core-size
 
 # Copy sources and stamp stage settings only when their content changes
 flow-inputs:
@@ -46,6 +46,20 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Hold and electrical ECO on the routed block, finished as the flow variant eco
+BHD_ECO := $(BHD_ORFS)/results/ihp-sg13g2/bhd/eco
+
+eco: route
+	$(MAKE) --no-print-directory $(BHD_ECO)/6_final.gds
+
+$(BHD_ECO)/6_final.gds: $(BHD_RESULTS)/5_route.odb $(BHD_ORFS)/inputs/eco.stamp
+	mkdir -p $(BHD_ECO)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  BHD_ROUTED=$(BHD_RESULTS)/5_route.odb BHD_ECO_DB=$(BHD_ECO)/5_route.odb
+	cp $(BHD_RESULTS)/5_route.sdc $(BHD_ECO)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # The flow's own checks on a stage's database, once for each SDC. A warning
 # while the constraints are read or checked fails as an error does.

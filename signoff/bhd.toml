@@ -3,10 +3,15 @@ include = "signoff/bhd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The ECO stage gives the final database; -D variant=base judges the block
+# as routed, before the ECO
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/bhd/base/1_2_yosys.v"
-odb = "build/flow/orfs/results/ihp-sg13g2/bhd/base/6_final.odb"
-gds = "build/flow/orfs/results/ihp-sg13g2/bhd/base/6_final.gds"
+odb = "build/flow/orfs/results/ihp-sg13g2/bhd/$variant/6_final.odb"
+gds = "build/flow/orfs/results/ihp-sg13g2/bhd/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

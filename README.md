@@ -43,6 +43,19 @@ items).
 | Netlist MBIST, all ten macros | pass, one injected fault found | passes on the final netlist, from APB and TAP, and finds the fault in M2 | make bist-netlist on runs/04, 000447a |
 | Control outputs known after reset | no X | none unknown, RTL and final netlist | make reset-x on runs/04, 000447a |
 
+## RTL freeze
+
+The RTL is frozen at commit d92d8f9, the last commit that changed rtl/. The
+outline is fixed with it:
+
+| | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 2,291.04 | 1,527.12 | 3,498,693 |
+| Core, at (73.92, 49.14) | 2,143.20 | 1,428.84 | 3,062,290 |
+
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and its record in runs/.
+
 ## Layout of the repository
 
 | Path | Content |
@@ -71,12 +84,17 @@ judges the design. Only its verdict SIGNOFF PASS is signed off.
     bash .ci/run
 
 This runs `make ci`: the model self-check, `signoff run signoff/bhd.toml --only
-lock,design,bench,mutants`, the flow through global and detailed placement
-with its own checks (unconstrained endpoints, unmatched constraints, illegal
-macros, unconnected supplies), `signoff run --early` on the placed database
-and the floorplan check. On a clean clone with an empty HOME it took 989 s
-(about 16.5 minutes) at commit 000447a, with the bench and mutants running
-beside the flow.
+lock,design,bench,mutants,coverage`, the flow through global and detailed
+placement with its own checks (unconstrained endpoints, unmatched constraints,
+illegal macros, unconnected supplies), `signoff run --early` on the placed
+database and the floorplan check. The bench, mutants and coverage run beside
+the flow.
+
+`make signoff` rebuilds the block from a clean checkout: synthesis, floorplan,
+scan, placement, clock tree, routing, the ECO stage on the routed database
+(`make eco`), fill, GDS, then the whole sign-off run and the project's own
+checks on the final netlist (scan chains, scan shift, netlist MBIST, four-state
+reset, idle power, hold-buffer area, clock report).
 
 Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 `make bist-netlist`, `make reset-x`, `make idle-power`, `make hold-area`,
