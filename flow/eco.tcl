@@ -1,13 +1,13 @@
-# Agate-BHD hold and electrical ECO on the routed block
+# Agate-BHD ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] clock_nets.tcl]
 read_db $::env(BHD_ROUTED)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1
@@ -21,35 +21,90 @@ set spef [file join [file dirname $::env(BHD_ECO_DB)] eco_in.spef]
 write_spef $spef
 read_spef $spef
 
-puts "ECO start"
-report_worst_slack -min
-report_worst_slack -max
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Report hold, setup and the electrical limits
+proc report_state {label} {
+  puts "ECO $label"
+  report_worst_slack -min
+  report_worst_slack -max
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state start
 
-# Note where every instance stands, to find what the ECO adds, resizes or moves
+# Note every instance, to find what the ECO adds or resizes
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-# Take the filler out, and keep the global routes up to date from here on
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and capacitance 20% inside their limits, then clock fanout
+# Repair slew and capacitance 20% inside their limits
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-split_clock_nets 8
 
-# Repair hold with 0.10 ns to spare, for the corners' RC spread that one
-# extraction does not show, and without giving up setup
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.0 -verbose
+# Give every switching input port a buffer. Setup repair may remove the one
+# that the flow placed at a scan input.
+foreach port [get_ports -quiet [all_inputs]] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match "*antenna*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set buffered 1
+  foreach iterm $loads {
+    if {![string match "*buf*" [[[$iterm getInst] getMaster] getName]] &&
+        ![string match "*dlygate*" [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  set bterm [$block findBTerm [get_full_name $port]]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name "port_buffer_[$net getId]" -net_name "port_buffer_[$net getId]"
+  puts "ECO port buffer on [get_full_name $port]"
+}
 
-# Legalize new and resized cells only
+# Repair hold at each failing endpoint with a delay cell right at the pin, so
+# that no long wire is driven by a weak cell. The macro data, address and
+# control pins hold for 0.3 to 0.8 ns, and their setup paths have several ns
+# to spare. A flip-flop endpoint gets the cell only with 1 ns of setup slack.
+set hold_margin 0.08
+for {set round 1} {$round <= 4} {incr round} {
+  set fixed 0
+  set skipped 0
+  # Take the pins first: a later timing query frees the path ends
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1] { $end pin }]
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set setup [get_property $pin slack_max]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && (![string is double -strict $setup] || $setup < 1.0)} {
+      incr skipped
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "hold_eco_${round}_$fixed"
+    incr fixed
+  }
+  puts "ECO hold round $round: $fixed delay cells, $skipped endpoints left for setup"
+  if {!$fixed} break
+}
+
+# Legalize the new and resized cells only
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -63,9 +118,10 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO cells: [llength $changed] added or resized"
 
-# Route every signal net again on its guides. The router rejects some of its
-# own wires at macro pins when it reads them back from the database (DRT-1010),
-# so no old wire is kept.
+# Route every signal net again on its guides. Routed again incrementally,
+# the block gave over 200,000 violations, and the router rejects some of its
+# own wires at macro pins and edge pins when it reads them back from the
+# database (DRT-1010), so no old wire is kept.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -77,13 +133,14 @@ foreach net [$block getNets] {
 }
 puts "ECO nets: $rerouted wires taken up"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
 
-# Repair antennas on the rerouted nets
+# Repair antennas on the new wires
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route {*}$route_args
   incr rounds
 }
 
@@ -96,9 +153,6 @@ check_placement -verbose
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
-puts "ECO end"
-report_worst_slack -min
-report_worst_slack -max
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_state end
 
 write_db $::env(BHD_ECO_DB)

@@ -22,7 +22,7 @@ STAGES = {
                               "flow/dout_release.tcl"]),
     "cts": (["Clock tree"], ["flow/clock.tcl", "flow/clock_nets.tcl"]),
     "route": (["Routing"], ["flow/metal_fill.json"]),
-    "eco": ([], ["flow/eco.tcl", "flow/clock_nets.tcl", "constraints/bhd_flow.sdc",
+    "eco": ([], ["flow/eco.tcl", "constraints/bhd_flow.sdc",
                  "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "checks": ([], ["constraints/*.sdc", "flow/check_stage.tcl"]),
 }
