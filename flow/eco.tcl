@@ -41,6 +41,72 @@ global_route -start_incremental
 # Repair slew and capacitance 20% inside their limits
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
+# Split a clock net into groups of sinks that lie within the span of each
+# other along x, at most the given count a group, each behind its own
+# sg13g2_buf_8 at the group's centre
+proc split_clock_sinks {net size span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -real -index 0 $loads] {
+    if {[llength $group] == $size || ([llength $group] && [lindex $load 0] - [lindex $group 0 0] > $span * $dbu)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  set index 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach load $group {
+      lassign $load load_x load_y iterm
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$x / [llength $group] / $dbu}]
+    set y [expr {$y / [llength $group] / $dbu}]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name "clkslew_${index}_[$net getId]" -net_name "clkslew_${index}_[$net getId]"
+    incr index
+  }
+  puts "ECO clock net [$net getName]: [llength $loads] sinks in [llength $groups] groups"
+}
+
+# Split the clock nets whose register and latch clock pins see more than
+# 0.17 ns of slew at the slow corner, about 130 ps at the typical one, where
+# sign-off allows 150 ps. Such a leaf reaches sinks up to 1.2 mm apart.
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match "*buf*" [$master getName]] || [string match "*antenna*" [$master getName]] ||
+        [string match "*slgcp*" [$master getName]]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  if {$worst > 0.17} {
+    lappend slow_nets $net
+  }
+}
+foreach net $slow_nets {
+  split_clock_sinks $net 4 100
+}
+
 # Give every switching input port a buffer. Setup repair may remove the one
 # that the flow placed at a scan input.
 foreach port [get_ports -quiet [all_inputs]] {
@@ -149,10 +215,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database before extraction, which drops the router's patch wires
+write_db $::env(BHD_ECO_DB)
+
 # Report with the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
 report_state end
-
-write_db $::env(BHD_ECO_DB)
