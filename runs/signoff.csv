@@ -1,0 +1,24 @@
+name,figure,value
+bhd,bench_cycles,172242
+bhd,bench_engines,1
+bhd,bench_idle_end_ns,1.49598e+06
+bhd,bench_idle_start_ns,1.17582e+06
+bhd,bench_load_end_ns,1.01574e+06
+bhd,bench_load_start_ns,215344
+bhd,bench_report_latency_cycles,16911
+bhd,bench_search_end_ns,803185
+bhd,bench_search_start_ns,660497
+bhd,cell_area_um2,532866
+bhd,core_area_um2,3.06229e+06
+bhd,die_area_um2,3.49869e+06
+bhd,excepted_endpoints,2512
+bhd,exceptions,34
+bhd,hold_slack_ns,0.029829
+bhd,max_delays_ns,128.7
+bhd,period_ns,8.7
+bhd,power_mw,39.718
+bhd,report_latency_margin_cycles,73
+bhd,setup_slack_ns,0.183896
+bhd,synth_cells,35356
+bhd,timed_endpoints,51089
+bhd,wire_length_um,2.18204e+06
