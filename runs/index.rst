@@ -15,10 +15,20 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
 04   placement,     000447a   +0.45    0.00     -        -         -     -           -       03_scan_chains.rst
      scan stitched
 05   final          000447a   +0.282   0.00     -0.299   0         0     517,124     50.2%   04_first_route.rst
+06   clock tree,    7ae0155   -        -        -        -         -     514,729     50.13%  05_closure.rst
+     level balance
+07   final          7de3e8e   +0.182   0.00     -0.233   0         0     530,277     50.64%  05_closure.rst
+08   ECO            469de91   met      0.00     met      0         8,524 -           -       05_closure.rst
+09   ECO, signed    f338c15   +0.184   0.00     +0.030   0         0     532,866     50.72%  05_closure.rst
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
-one corner a session; its DRC column is the router's violation count.
+one corner a session; its DRC column is the router's violation count. From
+run 07 on, slack is the worst of every mode and corner in the sign-off
+command's timing check, and the DRC column of run 08 counts the Metal2
+min-area markers of its routing check (its DRC deck was not run). Run 06 was
+stopped after the tree, because level balancing widened the core_clk spread
+to 1.48 ns.
 Run 01 area is the synthesized cell area without ABC buffers at ENGINES = 1.
 Run 02 timing is with ideal clocks. Run 03 is a trial tree on the same
 placement, with the constraints read again against the built tree (clock
