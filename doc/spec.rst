@@ -419,11 +419,16 @@ stages ahead of the gates whose branches are reached more than 0.1 ns before
 the latest one. The port delays then count from the mean arrival of the built
 tree, and timing is repaired.
 
-Hold is repaired with 0.15 ns of margin after the tree and at global route,
-because extraction after detailed routing reads hold up to 0.35 ns worse than
-the estimates. An ECO stage on the routed database then repairs slew,
-capacitance, clock fanout and hold (0.10 ns of margin) with extracted
-parasitics, and routes the block again on its global routes.
+Hold is repaired with 0.15 ns of margin after the tree and at global route.
+Extraction after detailed routing still reads hold at the SRAM inputs up to
+0.39 ns worse than the global-route estimate, because the macros' hold times
+(0.30 ns fast, 0.72 ns slow) sit on paths of one register and one buffer. An
+ECO stage on the routed database (flow/eco.tcl) therefore works from
+extracted parasitics. It repairs slew and capacitance, splits clock leaves
+whose register pins see more than 0.17 ns of slew at the slow corner, buffers
+any unbuffered input port, and puts a delay cell at each endpoint with less
+than 0.08 ns of hold slack. It then routes the block again on its global
+routes.
 
 In a dwell that the plan leaves unsearched, only the dwell counter and the
 ungated flip-flops toggle. Standard-cell power in such dwells must be at most
