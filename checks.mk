@@ -1,5 +1,16 @@
 # Agate-BHD own checks, included by the Makefile
 
+# Standard-cell Liberty
+# STDCELL_LIB_DIR is the folder of sg13g2_stdcell_<corner>.lib that every
+# report, hand-off view and check of the project reads, as a make or an
+# environment variable. The default is the platform's copy (revision 0.1.3),
+# which the flow and sign-off time against. The kit's copy in libs.ref is
+# revision 0.1.4. An empty value also gives the default.
+ifeq ($(strip $(STDCELL_LIB_DIR)),)
+override STDCELL_LIB_DIR := $(if $(FLOW_HOME),$(FLOW_HOME)/platforms/ihp-sg13g2/lib)
+endif
+export STDCELL_LIB_DIR
+
 CHECKS_PYTHON ?= $(or $(PYTHON),python3)
 CHECKS_WORK   ?= build/checks
 CHECKS_DB     := build/flow/orfs/results/ihp-sg13g2/bhd/base
@@ -65,7 +76,7 @@ scan-shift:
 .PHONY: lockup-proof lockup-proof-cases
 
 LOCKUP_CASES := tests/cases/lockup
-LOCKUP_SLOW  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LOCKUP_SLOW  := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 
 lockup-proof:
 	$(CHECKS_PYTHON) scripts/lockup_proof.py --netlist $(NETLIST) --work $(CHECKS_WORK)/lockup_proof

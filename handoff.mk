@@ -16,10 +16,9 @@ HANDOFF_CORNERS     := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MACROS      := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Kit views
-# Cell timing comes from the platform's Liberty, which the flow and sign-off
-# time against. The kit's libs.ref copy is a later revision with other delays.
+# Cell timing comes from STDCELL_LIB_DIR (checks.mk), by default the
+# platform's Liberty, which the flow and sign-off time against.
 HANDOFF_KIT        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-HANDOFF_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_TECH_LEF  ?= $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CELL_LEF  ?= $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 HANDOFF_FLOW_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -33,7 +32,7 @@ HANDOFF_MACRO_CORNER_slow_1p08V_125C := slow_1p08V_125C
 HANDOFF_MACRO_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
 HANDOFF_CAP_FACTOR_slow_1p08V_125C   := 1.12
 HANDOFF_CAP_FACTOR_fast_1p32V_m40C   := 0.88
-handoff_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
+handoff_libs = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(macro)_$(HANDOFF_MACRO_CORNER_$(1)).lib)
 
 # Mode and corner of a timing model, from its stem (func_slow_1p08V_125C)
@@ -48,11 +47,24 @@ HANDOFF_VIEWS  := $(HANDOFF_DIR)/bhd.gds $(HANDOFF_DIR)/bhd.def $(HANDOFF_DIR)/b
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
+# Record the cell Liberty folder, rewritten only when STDCELL_LIB_DIR names
+# another one. The views that read cell timing depend on it, so they are made
+# again after a change of revision instead of being kept from the old one.
+HANDOFF_CELL_STAMP := $(HANDOFF_WORK)/stdcell_lib_dir.txt
+
 # Run a tool session into its log, and show the log's end if it fails
 handoff_session = mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR) && \
   { $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; }; }
 
-.PHONY: handoff handoff-views handoff-readback
+.PHONY: handoff handoff-views handoff-readback handoff-cell-folder
+
+handoff-cell-folder:
+
+$(HANDOFF_CELL_STAMP): handoff-cell-folder
+	@for corner in $(HANDOFF_CORNERS); do test -f $(STDCELL_LIB_DIR)/sg13g2_stdcell_$$corner.lib || \
+	  { echo "handoff: STDCELL_LIB_DIR=$(STDCELL_LIB_DIR) holds no sg13g2_stdcell_$$corner.lib"; exit 1; }; done
+	mkdir -p $(@D)
+	echo '$(STDCELL_LIB_DIR)' | cmp -s - $@ || echo '$(STDCELL_LIB_DIR)' > $@
 
 # The Makefile sets the final paths after this file is read, so they are
 # passed down to a second make that sees them in its prerequisites too.
@@ -95,16 +107,17 @@ $(HANDOFF_DIR)/bhd.lef $(HANDOFF_DIR)/bhd.def &: $(FINAL_DB) scripts/handoff/abs
 # Parasitics, one corner a session
 # The final netlist has no antenna diodes, so each diode pin in the extracted
 # net becomes an internal node carrying the diode's input capacitance.
-$(HANDOFF_DIR)/bhd_%.spef: $(FINAL_DB) $(FINAL_NETLIST) scripts/handoff/extract.tcl scripts/handoff/spef_diodes.py
+$(HANDOFF_DIR)/bhd_%.spef: $(FINAL_DB) $(FINAL_NETLIST) scripts/handoff/extract.tcl scripts/handoff/spef_diodes.py \
+  $(HANDOFF_CELL_STAMP)
 	$(call handoff_session,extract_$*,HANDOFF_DB=$(FINAL_DB) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
 	  HANDOFF_CAP_FACTOR=$(HANDOFF_CAP_FACTOR_$*) HANDOFF_SPEF=$(HANDOFF_WORK)/bhd_$*_raw.spef \
 	  $(OPENROAD_RUN) scripts/handoff/extract.tcl)
 	$(HANDOFF_PYTHON) scripts/handoff/spef_diodes.py --spef $(HANDOFF_WORK)/bhd_$*_raw.spef \
-	  --liberty $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$*.lib --out $@
+	  --liberty $(STDCELL_LIB_DIR)/sg13g2_stdcell_$*.lib --out $@
 
 # Stand-alone constraints, one mode a session, with both corners loaded
 $(HANDOFF_DIR)/bhd_%.sdc: $(FINAL_DB) $(HANDOFF_SPEFS) constraints/bhd_%.sdc constraints/bhd_clocks.sdc \
-  constraints/bhd_ports.sdc scripts/handoff/constraints.tcl
+  constraints/bhd_ports.sdc scripts/handoff/constraints.tcl $(HANDOFF_CELL_STAMP)
 	$(call handoff_session,constraints_$*,HANDOFF_DB=$(FINAL_DB) HANDOFF_MODE=$* HANDOFF_SDC=$@ \
 	  HANDOFF_SLOW_LIBS="$(call handoff_libs,slow_1p08V_125C)" HANDOFF_FAST_LIBS="$(call handoff_libs,fast_1p32V_m40C)" \
 	  HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/bhd_slow_1p08V_125C.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/bhd_fast_1p32V_m40C.spef \
@@ -116,9 +129,12 @@ $(HANDOFF_WORK)/bhd_%_model.sdc: $(HANDOFF_DIR)/bhd_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # Timing models, one mode and one corner a session. With several corners
-# loaded, the fast model would get the slow clock-to-output.
+# loaded, the fast model would get the slow clock-to-output. The model's
+# comment names the cell Liberty and its revision.
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/bhd_%.lib: $(FINAL_DB) $(HANDOFF_SPEFS) \
-  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_WORK)/bhd_$(mode)_model.sdc) scripts/handoff/timing_model.tcl
+  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_WORK)/bhd_$(mode)_model.sdc) scripts/handoff/timing_model.tcl \
+  $(HANDOFF_CELL_STAMP)
 	$(call handoff_session,model_$*,HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(call handoff_libs,$(handoff_corner))" \
+	  HANDOFF_CELL_LIB=$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(handoff_corner).lib \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/bhd_$(handoff_mode)_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/bhd_$(handoff_corner).spef \
 	  HANDOFF_LIBRARY=bhd_$* HANDOFF_LIB=$@ $(OPENROAD_RUN) scripts/handoff/timing_model.tcl)

@@ -14,7 +14,8 @@ IR_REPORTS    ?= build/reports/ir
 # with their activity dump: the scan shift, capture patterns after it, and
 # MBIST. IR_MODES picks modes (shift,capture,mbist); IR_SHIFT_SAIF,
 # IR_CAPTURE_SAIF and IR_MBIST_SAIF take activity already cut to its window
-# and skip that simulation.
+# and skip that simulation. Cell power comes from the Liberty in
+# STDCELL_LIB_DIR (checks.mk).
 ir-reports:
 	$(CHECKS_PYTHON) scripts/ir_modes.py --db $(FINAL_DB) --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
 	  --spef $(SPEF_SLOW) --work $(IR_REPORTS) --simulations $(CHECKS_WORK)/ir \

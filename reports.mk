@@ -10,7 +10,9 @@ FINAL_DB       ?= $(FINAL_RESULTS)/6_final.odb
 # The SPEF defaults are the files that the sign-off run writes. The target
 # fails on a missing or unparsed report, never on slack.
 # TIMING_PARSE_ONLY=1 parses the reports already in TIMING_WORK, and
-# TIMING_EXCERPT names a folder for the short excerpt of the run.
+# TIMING_EXCERPT names a folder for the short excerpt of the run. The cell
+# Liberty is the one in STDCELL_LIB_DIR (checks.mk), for this target and
+# read-paths alike.
 SPEF_SLOW      ?= build/signoff/bhd/parasitics/slow_1p08V_125C.spef
 SPEF_FAST      ?= build/signoff/bhd/parasitics/fast_1p32V_m40C.spef
 TIMING_WORK    ?= build/reports/timing

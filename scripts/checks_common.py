@@ -95,6 +95,15 @@ def guarded(name, main):
         sys.exit(1)
 
 
+def kit_name(path):
+    """A path under PDK_ROOT or FLOW_HOME, written with that variable."""
+    for variable in ("PDK_ROOT", "FLOW_HOME"):
+        root = os.environ.get(variable)
+        if root and path.is_relative_to(root):
+            return f"${variable}/{path.relative_to(root)}"
+    return str(path)
+
+
 def kit(check):
     root = os.environ.get("PDK_ROOT")
     if not root:
@@ -115,13 +124,41 @@ def power_corner():
     return match.group(1) if match else None
 
 
+# Standard-cell Liberty files already named in this check's output
+REPORTED_LIBERTY = set()
+
+
+def liberty_revision(path):
+    """The revision in a Liberty file's header, or None."""
+    with open(path, errors="replace") as stream:
+        head = stream.read(4000)
+    match = re.search(r'revision\s*:\s*"\$Revision:\s*(\S+)', head)
+    return match.group(1) if match else None
+
+
 def stdcell_liberty(check, corner):
-    # The flow's platform copy, which synthesis and repair used and sign-off reads.
-    # The kit's own copy is a later revision with other delays.
-    flow = os.environ.get("FLOW_HOME")
-    if not flow:
-        check.fail("FLOW_HOME is not set")
-    return check.need_file(pathlib.Path(flow) / f"platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib", "Liberty")
+    # STDCELL_LIB_DIR picks the revision. Without it, the flow's platform copy
+    # (0.1.3) is read, which synthesis and repair used and sign-off reads. The
+    # kit's libs.ref copy (0.1.4) has other delays.
+    folder = os.environ.get("STDCELL_LIB_DIR")
+    if folder:
+        origin = f"STDCELL_LIB_DIR={folder}"
+    else:
+        flow = os.environ.get("FLOW_HOME")
+        if not flow:
+            check.fail("neither STDCELL_LIB_DIR nor FLOW_HOME is set, so the standard-cell Liberty is unknown")
+        folder = f"{flow}/platforms/ihp-sg13g2/lib"
+        origin = "the FLOW_HOME platform copy"
+    path = pathlib.Path(folder).absolute() / f"sg13g2_stdcell_{corner}.lib"
+    if not path.is_file():
+        check.fail(f"standard-cell Liberty {path} does not exist ({origin})")
+    revision = liberty_revision(path)
+    if not revision:
+        check.fail(f"standard-cell Liberty {path} has no revision line in its header")
+    if path not in REPORTED_LIBERTY:
+        check.step(f"standard cells {corner}: {path} (revision {revision})")
+        REPORTED_LIBERTY.add(path)
+    return path
 
 
 def sram_libraries(check, corner):
@@ -139,19 +176,24 @@ def sram_models(check):
 
 
 def liberty_cell_models(check, work):
-    """Cell models from the kit's Liberty, for Verilator.
+    """Cell models from the standard-cell Liberty, for Verilator.
 
     read_liberty leaves out the integrated clock gates, which
     scripts/clock_gate_cells.v models instead.
     """
     liberty = stdcell_liberty(check, "slow_1p08V_125C")
     models = pathlib.Path(work) / "liberty_cells.v"
-    if models.is_file() and models.stat().st_mtime > liberty.stat().st_mtime:
+    # Rebuild the models whenever the Liberty behind them changes
+    source = pathlib.Path(work) / "liberty_cells.source"
+    if (models.is_file() and source.is_file() and source.read_text() == str(liberty)
+            and models.stat().st_mtime > liberty.stat().st_mtime):
         return models
+    source.unlink(missing_ok=True)
     check.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}"],
               pathlib.Path(work) / "liberty_cells.log", timeout=600)
     if "module sg13g2_dfrbpq_1" not in models.read_text():
         check.fail(f"{models} has no flip-flop model")
+    source.write_text(str(liberty))
     return models
 
 

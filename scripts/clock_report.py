@@ -7,7 +7,7 @@ import os
 import pathlib
 import re
 
-from checks_common import RESULTS, ROOT, Check, guarded, macros
+from checks_common import RESULTS, ROOT, Check, guarded, macros, stdcell_liberty
 
 CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
            "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C")}
@@ -35,7 +35,8 @@ def main():
 
     rows = []
     for corner, (cell_corner, macro_corner) in CORNERS.items():
-        environment = dict(os.environ, CLOCK_DB=str(database), CLOCK_CORNER=corner, CLOCK_CELL_CORNER=cell_corner,
+        liberty = stdcell_liberty(check, cell_corner)
+        environment = dict(os.environ, CLOCK_DB=str(database), CLOCK_CORNER=corner, CLOCK_CELL_LIBERTY=str(liberty),
                            CLOCK_MACRO_CORNER=macro_corner, CLOCK_MACROS=" ".join(macros()),
                            CLOCK_CLOCKS=" ".join(clocks))
         if spef:

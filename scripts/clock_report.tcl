@@ -7,7 +7,7 @@ set corner $::env(CLOCK_CORNER)
 
 read_design $::env(CLOCK_DB)
 set block [ord::get_db_block]
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$::env(CLOCK_CELL_CORNER).lib
+read_liberty $::env(CLOCK_CELL_LIBERTY)
 foreach macro $::env(CLOCK_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$::env(CLOCK_MACRO_CORNER).lib
 }

@@ -7,8 +7,8 @@ import os
 import pathlib
 import re
 
-from checks_common import (ROOT, SYNTH_NETLIST, Check, guarded, instances_of, liberty_cell_models, macros,
-                           power_corner, read_figures, sram_models)
+from checks_common import (ROOT, SYNTH_NETLIST, Check, guarded, instances_of, liberty_cell_models, liberty_revision,
+                           macros, power_corner, read_figures, sram_models, stdcell_liberty)
 
 # Clock gating and idle power, in the specification
 LIMIT_PCT = 15.0
@@ -102,6 +102,7 @@ def main():
     corner = power_corner()
     if not corner:
         check.fail("signoff/bhd.limits.toml names no [power] corner")
+    liberty = stdcell_liberty(check, corner)
     if "FLOW_HOME" not in os.environ and args.db and not args.spef:
         check.fail("FLOW_HOME is not set, so the platform's wire resistance and capacitance are unknown")
 
@@ -187,8 +188,8 @@ def main():
 
         report = work / f"{name}_power.json"
         report.unlink(missing_ok=True)
-        environment = dict(os.environ, POWER_CORNER=corner, POWER_MACROS=" ".join(macros()),
-                           POWER_SAIF=str(saif), POWER_JSON=str(report))
+        environment = dict(os.environ, POWER_CORNER=corner, POWER_CELL_LIBERTY=str(liberty),
+                           POWER_MACROS=" ".join(macros()), POWER_SAIF=str(saif), POWER_JSON=str(report))
         if database:
             environment["POWER_DB"] = str(database)
         else:
@@ -224,7 +225,8 @@ def main():
     ratio = 100.0 * power["idle"] / power["load"]
     check.figure("idle_power_ratio_pct", f"{ratio:.2f}")
     check.step(f"standard-cell power idle {1e3 * power['idle']:.3f} mW, full load {1e3 * power['load']:.3f} mW, "
-               f"ratio {ratio:.2f}% against at most {LIMIT_PCT:.0f}% ({corner}, {source})")
+               f"ratio {ratio:.2f}% against at most {LIMIT_PCT:.0f}% ({corner}, standard cells revision "
+               f"{liberty_revision(liberty)}, {source})")
     if ratio > LIMIT_PCT:
         check.problem(f"idle power is {ratio:.2f}% of full load, above {LIMIT_PCT:.0f}%")
     check.finish()

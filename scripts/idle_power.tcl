@@ -13,7 +13,7 @@ if {[info exists ::env(POWER_DB)]} {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
 }
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(POWER_CELL_LIBERTY)
 foreach macro $::env(POWER_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }

@@ -10,8 +10,8 @@ import re
 import sys
 import tomllib
 
-from checks_common import (ROOT, Check, guarded, kit, macros, power_corner, read_figures, shorter, sram_libraries,
-                           stdcell_liberty)
+from checks_common import (ROOT, Check, guarded, kit, kit_name, liberty_revision, macros, power_corner, read_figures,
+                           shorter, sram_libraries, stdcell_liberty)
 
 MODES = ["shift", "capture", "mbist"]
 RAILS = ["VDD", "VSS"]
@@ -356,17 +356,17 @@ def grid_reports(check, text, log):
     return results
 
 
-def analyze_mode(check, mode, saif, args, work, sources, supply, corner):
+def analyze_mode(check, mode, saif, args, work, sources, supply, corner, liberty):
     folder = work / mode
     folder.mkdir(parents=True, exist_ok=True)
     for name in ("power.json", "VDD.voltage.csv", "VSS.voltage.csv", "VDD.vsrc", "VSS.vsrc"):
         (folder / name).unlink(missing_ok=True)
     sdc = check.need_file(ROOT / f"constraints/bhd_{mode}.sdc", "mode constraints")
     source_list = " ".join(f"{rail} {{{' '.join(f'{{{x} {y}}}' for x, y in sources[rail])}}}" for rail in RAILS)
-    environment = dict(os.environ, IR_DB=str(args.db), IR_CORNER=corner, IR_MACROS=" ".join(macros()),
-                       IR_SDC=str(sdc.relative_to(ROOT)), IR_SPEF=str(args.spef), IR_SAIF=str(saif),
-                       IR_SCOPE=SCOPES[mode], IR_SUPPLY=f"{supply}", IR_SCALE=f"{SCALE}", IR_SOURCES=source_list,
-                       IR_WORK=str(folder))
+    environment = dict(os.environ, IR_DB=str(args.db), IR_CORNER=corner, IR_CELL_LIBERTY=str(liberty),
+                       IR_MACROS=" ".join(macros()), IR_SDC=str(sdc.relative_to(ROOT)), IR_SPEF=str(args.spef),
+                       IR_SAIF=str(saif), IR_SCOPE=SCOPES[mode], IR_SUPPLY=f"{supply}", IR_SCALE=f"{SCALE}",
+                       IR_SOURCES=source_list, IR_WORK=str(folder))
     log = folder / "ir.log"
     text = check.run(["openroad", "-no_init", "-no_splash", "-threads", args.jobs, "-exit",
                       ROOT / "scripts/ir_modes.tcl"], log, timeout=3600, env=environment)
@@ -451,8 +451,9 @@ def analyze_mode(check, mode, saif, args, work, sources, supply, corner):
             "outlines": outlines}
 
 
-def mode_report(mode, result, window, supply):
+def mode_report(mode, result, window, cells):
     lines = [f"Static IR drop, {mode} mode (written by scripts/ir_modes.py)", "",
+             f"liberty   {cells}",
              f"activity  {ACTIVITY_NOTES[mode]}", f"window    {window}",
              f"clocks    " + ", ".join(f"{name} {period} ns" for name, period in sorted(result["periods"].items())),
              f"annotated {result['share']:.1f}% of the pins", "",
@@ -511,6 +512,7 @@ def main():
     check.need_file(kit(check) / "sg13g2_stdcell/lef/sg13g2_tech.lef", "technology LEF")
     sram_libraries(check, corner)
     supply = supply_voltage(check, liberty)
+    cells = f"{kit_name(liberty)} (revision {liberty_revision(liberty)}), SRAMs from the kit at {corner}"
     sources = tap_sources(check)
     check.step(f"database {shorter(args.db)}, parasitics {shorter(args.spef)}, corner {corner} at {supply:.2f} V")
     for rail in RAILS:
@@ -618,17 +620,17 @@ def main():
     results = {}
     for mode in modes:
         check.step(f"{mode}: power and grid analysis")
-        results[mode] = analyze_mode(check, mode, saifs[mode], args, work, sources, supply, corner)
+        results[mode] = analyze_mode(check, mode, saifs[mode], args, work, sources, supply, corner, liberty)
         mode_clock = float(results[mode]["periods"]["core_clk"])
         activity_clock = saif_clock_period(check, saifs[mode], SCOPES[mode])
         if abs(mode_clock - activity_clock) > 0.01 * mode_clock:
             check.fail(f"{mode}: the activity's core_clk runs at {activity_clock:.2f} ns, "
                        f"the mode's constraints at {mode_clock:.2f} ns")
-        (work / mode / "ir.txt").write_text(mode_report(mode, results[mode], windows[mode], supply))
+        (work / mode / "ir.txt").write_text(mode_report(mode, results[mode], windows[mode], cells))
 
     # Summary
     lines = [f"Static IR drop per mode and rail (written by scripts/ir_modes.py)", "",
-             f"database    {shorter(args.db)}", f"parasitics  {shorter(args.spef)}",
+             f"database    {shorter(args.db)}", f"parasitics  {shorter(args.spef)}", f"liberty     {cells}",
              f"corner      {corner}, drop in % of {supply:.2f} V, power scaled by {SCALE}, limit {LIMIT_PCT:.1f}%",
              "sources     " + "; ".join(f"{rail} " + ", ".join(f"({x:.1f}, {y:.1f})" for x, y in sources[rail])
                                         for rail in RAILS), "",

@@ -6,7 +6,7 @@ set work $::env(IR_WORK)
 
 # Design and libraries
 read_db $::env(IR_DB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(IR_CELL_LIBERTY)
 foreach macro $::env(IR_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }

@@ -13,7 +13,7 @@ import tomllib
 
 import flat_netlist
 import liberty
-from checks_common import ROOT, Check, guarded, kit, macros, shorter, stdcell_liberty
+from checks_common import ROOT, Check, guarded, kit, liberty_revision, macros, shorter, stdcell_liberty
 
 # The cells that the lockup section of the port constraints names
 LATCH_CELL = "sg13g2_dllrq_1"
@@ -60,7 +60,7 @@ class Library:
 
 
 def platform_libraries(check):
-    """The flow's slow Liberty first, then its other standard-cell corners."""
+    """The slow standard-cell Liberty first, then the other corners beside it."""
     primary = stdcell_liberty(check, "slow_1p08V_125C")
     others = sorted(path for path in primary.parent.glob("sg13g2_stdcell_*.lib") if path != primary)
     return [primary] + others
@@ -293,7 +293,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/checks/lockup_proof"))
     parser.add_argument("--liberty", action="append",
                         help="standard-cell Liberty; the first decides the cells, every one is checked "
-                             "(by default the flow's slow corner, then its other corners)")
+                             "(by default the slow corner in STDCELL_LIB_DIR, then its other corners)")
     parser.add_argument("--mode", action="append", metavar="NAME=SDC[,SDC]",
                         help="a mode and its constraints (by default the modes of signoff/bhd.toml)")
     args = parser.parse_args()
@@ -315,7 +315,8 @@ def main():
             libraries.append(Library(path))
         except liberty.LibertyError as error:
             check.fail(f"{path}: {error}")
-        check.step(f"Liberty {shorter(path)}: {len(libraries[-1].cells)} cells")
+        check.step(f"Liberty {shorter(path)} (revision {liberty_revision(path) or 'not given'}): "
+                   f"{len(libraries[-1].cells)} cells")
     library = libraries[0]
     identity_cells = sorted(name for name in library.cells if library.identity_input(name))
     scan_types = sorted(name for name in library.cells if library.is_scan_flop(name))
@@ -437,6 +438,8 @@ def main():
     sink_types = sorted({flop.cell for flop, _ in sinks.values()})
     check.step(f"part 2: scan flop types among the sinks: {' '.join(sink_types) or 'none'}")
     report += ["", "2. Cell function (Liberty)"]
+    report += [f"  {shorter(other.path)}, revision {liberty_revision(other.path) or 'not given'}"
+               for other in libraries]
     evaluations = 0
     for cell in sink_types:
         for other in libraries:

@@ -2,8 +2,28 @@
 
 # Worst setup slack from each macro's clock to its read registers, in func at
 # the slow corner with extracted parasitics and the 5% derates
+
+# Find the standard cells in STDCELL_LIB_DIR, which make sets
+if {![info exists ::env(STDCELL_LIB_DIR)] || $::env(STDCELL_LIB_DIR) eq ""} {
+  puts "read-paths: STDCELL_LIB_DIR is not set"
+  exit 1
+}
+set liberty [file normalize $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib]
+if {![file isfile $liberty]} {
+  puts "read-paths: standard-cell Liberty $liberty does not exist (STDCELL_LIB_DIR=$::env(STDCELL_LIB_DIR))"
+  exit 1
+}
+set stream [open $liberty]
+set head [read $stream 4000]
+close $stream
+if {![regexp {revision\s*:\s*"\$Revision:\s*(\S+)} $head -> revision]} {
+  puts "read-paths: $liberty has no revision line in its header"
+  exit 1
+}
+puts "read-paths: standard cells $liberty (revision $revision)"
+
 read_db $::env(READ_DB)
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $liberty
 foreach macro $::env(READ_MACROS) {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

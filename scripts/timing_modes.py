@@ -12,7 +12,7 @@ import textwrap
 import time
 import tomllib
 
-from checks_common import ROOT, Check, guarded, kit, macros, shorter, stdcell_liberty
+from checks_common import ROOT, Check, guarded, kit, kit_name, liberty_revision, macros, shorter, stdcell_liberty
 
 CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
            "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C")}
@@ -40,19 +40,6 @@ def liberty_files(check, corner):
     files = [stdcell_liberty(check, cell_corner)]
     files += [check.need_file(root / f"sg13g2_sram/lib/{name}_{macro_corner}.lib", "Liberty") for name in macros()]
     return files
-
-
-def kit_name(path):
-    for variable in ("PDK_ROOT", "FLOW_HOME"):
-        root = os.environ.get(variable)
-        if root and path.is_relative_to(root):
-            return f"${variable}/{path.relative_to(root)}"
-    return str(path)
-
-
-def liberty_revision(path):
-    match = re.search(r'revision\s*:\s*"\$Revision:\s*(\S+)', path.read_text(errors="replace")[:4000])
-    return match.group(1) if match else "unknown"
 
 
 def run_session(mode, sdc, corner, liberty, spef, database, work):

@@ -10,7 +10,7 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent))
-from checks_common import Check, guarded  # noqa: E402
+from checks_common import Check, guarded, liberty_revision  # noqa: E402
 
 MODES = ("func", "shift", "capture", "mbist", "tap")
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
@@ -33,6 +33,7 @@ class Readback:
         self.work.mkdir(parents=True, exist_ok=True)
         self.ports = None
         self.die = None
+        self.revisions = {}
 
     def view(self, name):
         """The view's path, or None with a problem if it is missing or empty."""
@@ -81,6 +82,23 @@ class Readback:
         command = ["sta", "-no_init", "-no_splash", "-threads", str(self.args.threads), "-exit",
                    str(HERE / environment.pop("SCRIPT"))]
         return self.session(name, command, environment)
+
+    # Cell Liberty revisions
+    def cell_revisions(self):
+        for corner in CORNERS:
+            libs = self.args.slow_libs if corner.startswith("slow") else self.args.fast_libs
+            name = f"sg13g2_stdcell_{corner}.lib"
+            cells = [pathlib.Path(path) for path in libs.split() if pathlib.Path(path).name == name]
+            if not cells:
+                self.check.problem(f"no {name} among the Liberty files: {libs}")
+                continue
+            path = self.check.need_file(cells[0], "standard-cell Liberty")
+            revision = liberty_revision(path)
+            if not revision:
+                self.check.problem(f"{path} has no revision line in its header")
+                continue
+            self.revisions[corner] = revision
+            self.check.step(f"standard cells {corner}: {path} (revision {revision})")
 
     # Netlist and parasitics
     def netlist(self):
@@ -181,9 +199,22 @@ class Readback:
                     self.check.problem(f"liberty {name}: no arc from core_clk to rpt_valid")
                     continue
                 clock_to_output[(mode, corner)] = float(arc.group(1))
+
+                # The model must come from the cell revision that the other views are read with
+                with open(lib, errors="replace") as stream:
+                    source = re.search(r'^\s*comment\s*:\s*"standard cells (\S+), revision (\S+)";', stream.read(4000),
+                                       re.M)
+                if not source:
+                    self.check.problem(f"liberty {name}: its comment names no standard-cell Liberty and revision")
+                    revision = "not given"
+                else:
+                    revision = source.group(2)
+                    if source.group(1) != f"sg13g2_stdcell_{corner}.lib" or revision != self.revisions.get(corner):
+                        self.check.problem(f"liberty {name}: made with {source.group(1)} revision {revision}, read back "
+                                           f"against revision {self.revisions.get(corner, 'unknown')}")
                 self.check.step(f"liberty {name}: cell bhd linked, {pins.group(1) if pins else '?'} pins, arcs "
                                 + ", ".join(f"{role} {count}" for role, count in sorted(roles.items()))
-                                + f"; core_clk to rpt_valid rising {arc.group(1)} ns")
+                                + f"; core_clk to rpt_valid rising {arc.group(1)} ns; standard cells revision {revision}")
 
         # The fast model must carry its own clock-to-output, not the slow one
         for mode in MODEL_MODES:
@@ -321,6 +352,7 @@ def main():
     readback = Readback(args)
     readback.check.need_tools("openroad", "sta")
     readback.check.step(f"views in {args.views}")
+    readback.cell_revisions()
     readback.netlist()
     readback.constraints()
     readback.models()

@@ -1,5 +1,15 @@
 # Liberty timing model of one mode at one corner
 
+# Find the revision of the cell Liberty, for the model's comment
+set cells $::env(HANDOFF_CELL_LIB)
+set channel [open $cells]
+set head [read $channel 4000]
+close $channel
+if {![regexp {revision\s*:\s*"\$Revision:\s*(\S+)} $head -> revision]} {
+  error "model: no revision line in $cells"
+}
+puts "model: standard cells $cells, revision $revision"
+
 foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
 read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
@@ -32,6 +42,13 @@ if {$count != 2} {
   error "model: found $count of the two supply pins in $file"
 }
 regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+
+# Name the cell Liberty and its revision in the library comment
+set comment "comment : \"standard cells [file tail $cells], revision $revision\";"
+if {[regsub {\n  comment\s*:\s*"";} $text "\n  $comment" text] != 1} {
+  error "model: no empty library comment in $file"
+}
+
 set channel [open $file w]
 puts -nonewline $channel $text
 close $channel
