@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bhd.toml
 JOBS ?= 8
 
-.PHONY: all ci cases check-model bench mutants coverage function signoff record own-final handoff clean
+.PHONY: all ci cases check-model bench mutants coverage function signoff signoff-1.0 record record-1.0 own-final handoff clean
 
 all: ci
 
@@ -41,37 +41,69 @@ include ir.mk
 # TAP table, and the lockup proof on its bad cases
 ci: check-model function place early check-floorplan tap-table lockup-proof-cases
 
-# Full rebuild to GDS, ECO included, then the sign-off command and the
-# project's own checks on the final netlist. The sign-off run compares its
-# figures with the committed runs/signoff.csv (record). Every step runs, and
-# the target fails if any of them failed.
-FINAL_RESULTS := build/flow/orfs/results/ihp-sg13g2/bhd/eco
-FINAL_DB      := $(FINAL_RESULTS)/6_final.odb
-FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
-FINAL_SPEF    := build/signoff/bhd/parasitics/slow_1p08V_125C.spef
-FINAL_CHAINS  := build/flow/orfs/results/ihp-sg13g2/bhd/base/scan_chains.txt
+# Releases
+# Release 1.0 is the flow's ECO stage (variant eco), closed against the
+# platform's standard-cell Liberty 0.1.3. Release 1.1 is that database after
+# the Liberty ECO (variant r11), closed against the kit's 0.1.4 and the
+# platform's 0.1.3. Each sign-off run compares its figures with its own rows
+# of runs/signoff.csv: bhd (1.0), bhd-r11 (1.1 at 0.1.4) and bhd-r11-lib013
+# (1.1 at 0.1.3).
+CONFIG_R11  := signoff/bhd_r11.toml
+R10_RESULTS := build/flow/orfs/results/ihp-sg13g2/bhd/eco
+R11_RESULTS := build/flow/orfs/results/ihp-sg13g2/bhd/r11
+KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+CHAIN_ORDER := build/flow/orfs/results/ihp-sg13g2/bhd/base/scan_chains.txt
+
+# The project's checks on one release's final netlist and database. Every
+# check runs, and the target fails if any of them failed.
+OWN_RESULTS ?= $(R10_RESULTS)
+OWN_SPEF    ?= build/signoff/bhd/parasitics/slow_1p08V_125C.spef
+OWN_WORK    ?= build/checks
 
 own-final:
 	status=0; \
-	for target in "scan-chains DB=$(FINAL_DB)" "scan-shift NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS)" \
-	  "bist-netlist NETLIST=$(FINAL_NETLIST)" "reset-x NETLIST=$(FINAL_NETLIST)" \
-	  "idle-power NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF)" "hold-area DB=$(FINAL_DB)" \
-	  "clock-report DB=$(FINAL_DB)"; do \
+	for target in "scan-chains DB=$(OWN_RESULTS)/6_final.odb" \
+	  "scan-shift NETLIST=$(OWN_RESULTS)/6_final.v SCAN_CHAINS=$(CHAIN_ORDER)" \
+	  "bist-netlist NETLIST=$(OWN_RESULTS)/6_final.v" "reset-x NETLIST=$(OWN_RESULTS)/6_final.v" \
+	  "idle-power NETLIST=$(OWN_RESULTS)/6_final.v SPEF=$(OWN_SPEF)" "hold-area DB=$(OWN_RESULTS)/6_final.odb" \
+	  "clock-report DB=$(OWN_RESULTS)/6_final.odb" "lockup-proof NETLIST=$(OWN_RESULTS)/6_final.v"; do \
 	  echo "own check: $$target"; \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	  $(MAKE) --no-print-directory $$target CHECKS_WORK=$(OWN_WORK) || status=1; \
 	done; \
 	exit $$status
 
-signoff: eco
+# Release 1.1 from a clean checkout: the 1.0 flow, the Liberty ECO, sign-off
+# at both Liberty revisions side by side, then the project's checks with the
+# kit's revision
+signoff: eco-liberty
+	status=0; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) run $(CONFIG_R11) -j 7 --out build/signoff/bhd-r11 > build/signoff/bhd-r11.log 2>&1 & r11=$$!; \
+	$(SIGNOFF) run $(CONFIG) -D variant=r11 -D release=-r11-lib013 -j 7 --out build/signoff/bhd-r11-lib013 \
+	  > build/signoff/bhd-r11-lib013.log 2>&1 & lib013=$$!; \
+	wait $$r11 || status=1; \
+	cat build/signoff/bhd-r11.log; \
+	wait $$lib013 || status=1; \
+	cat build/signoff/bhd-r11-lib013.log; \
+	$(MAKE) --no-print-directory own-final OWN_RESULTS=$(R11_RESULTS) OWN_WORK=build/checks/r11 \
+	  OWN_SPEF=build/signoff/bhd-r11/parasitics/slow_1p08V_125C.spef STDCELL_LIB_DIR=$(KIT_LIB_DIR) || status=1; \
+	exit $$status
+
+# Release 1.0 exactly as released: its flow, its ECO and its sign-off
+signoff-1.0: eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bhd || status=1; \
 	$(MAKE) --no-print-directory own-final || status=1; \
 	exit $$status
 
-# Sign-off run that replaces the committed figures in runs/signoff.csv. Use it
-# only when a change is meant to move them, and commit the file with the run's
-# record.
-record: eco
+# Sign-off runs that replace the committed figures in runs/signoff.csv. Use
+# them only when a change is meant to move them, and commit the file with the
+# run's record.
+record: eco-liberty
+	$(SIGNOFF) run $(CONFIG_R11) -j $(JOBS) --record --out build/signoff/record-r11
+	$(SIGNOFF) run $(CONFIG) -D variant=r11 -D release=-r11-lib013 -j $(JOBS) --record --out build/signoff/record-r11-lib013
+
+record-1.0: eco
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff/record
 
 clean:

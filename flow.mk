@@ -14,7 +14,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BHD_ORFS) \
   BHD_RTL="$(BHD_RTL)" NUM_CORES=8
 
-.PHONY: flow-inputs synth floorplan place cts route final eco early check-floorplan core-size
+.PHONY: flow-inputs synth floorplan place cts route final eco eco-liberty early check-floorplan core-size
 
 # Copy sources and stamp stage settings only when their content changes
 flow-inputs:
@@ -60,6 +60,23 @@ $(BHD_ECO)/6_final.gds: $(BHD_RESULTS)/5_route.odb $(BHD_ORFS)/inputs/eco.stamp
 	cp $(BHD_RESULTS)/5_route.sdc $(BHD_ECO)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Release 1.1: the release 1.0 database repaired against the kit's
+# standard-cell Liberty 0.1.4 and the platform's 0.1.3 at once, finished as
+# the flow variant r11
+BHD_R11         := $(BHD_ORFS)/results/ihp-sg13g2/bhd/r11
+BHD_KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+eco-liberty: eco
+	$(MAKE) --no-print-directory $(BHD_R11)/6_final.gds
+
+$(BHD_R11)/6_final.gds: $(BHD_ECO)/6_final.gds $(BHD_ORFS)/inputs/eco_liberty.stamp
+	mkdir -p $(BHD_R11)
+	$(ORFS) FLOW_VARIANT=r11 run RUN_SCRIPT=$(CURDIR)/flow/eco_liberty.tcl RUN_LOG_NAME_STEM=eco_liberty \
+	  BHD_RELEASE_DB=$(BHD_ECO)/6_final.odb BHD_ECO_DB=$(BHD_R11)/5_route.odb BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR)
+	cp $(BHD_ECO)/6_final.sdc $(BHD_R11)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=r11 do-finish
+	$(ORFS) FLOW_VARIANT=r11 do-gds
 
 # The flow's own checks on a stage's database, once for each SDC. A warning
 # while the constraints are read or checked fails as an error does.

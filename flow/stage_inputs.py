@@ -24,6 +24,8 @@ STAGES = {
     "route": (["Routing"], []),
     "eco": ([], ["flow/eco.tcl", "constraints/bhd_flow.sdc",
                  "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
+    "eco_liberty": ([], ["flow/eco_liberty.tcl", "constraints/bhd_flow.sdc",
+                         "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "checks": ([], ["constraints/*.sdc", "flow/check_stage.tcl"]),
 }
 

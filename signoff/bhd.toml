@@ -1,12 +1,15 @@
 # Agate-BHD sign-off configuration
 include = "signoff/bhd.limits.toml"
+name = "bhd$release"
 design = "design.json"
 patience = 4
 
-# The ECO stage gives the final database; -D variant=base judges the block
-# as routed, before the ECO
+# The ECO stage gives the final database of release 1.0; -D variant=base
+# judges the block as routed, before the ECO. Release 1.1 is judged here too,
+# with -D variant=r11 -D release=-r11-lib013, under a name of its own.
 [vars]
 variant = "eco"
+release = ""
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/bhd/base/1_2_yosys.v"

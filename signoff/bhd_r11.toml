@@ -1,0 +1,140 @@
+# Agate-BHD release 1.1 sign-off configuration
+# Release 1.1 is the 1.0 block after the ECO of flow/eco_liberty.tcl, judged
+# here against the kit's standard-cell Liberty, revision 0.1.4. The same
+# database also passes signoff/bhd.toml, which reads the flow's revision 0.1.3
+# (make signoff runs both).
+include = "signoff/bhd.limits.toml"
+name = "bhd-r11"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/orfs/results/ihp-sg13g2/bhd/base/1_2_yosys.v"
+odb = "build/flow/orfs/results/ihp-sg13g2/bhd/r11/6_final.odb"
+gds = "build/flow/orfs/results/ihp-sg13g2/bhd/r11/6_final.gds"
+
+# The kit's standard-cell Liberty at every corner
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Only sizes, buffers and delay cells may differ from release 1.0
+[frozen]
+start = "build/flow/orfs/results/ihp-sg13g2/bhd/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+reason = "release 1.1 is a timing ECO on the release 1.0 database: the ports, pins, outline, clock tree and logic stay those of 1.0"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# One SDC per mode; func is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/bhd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bhd_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bhd_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bhd_mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/bhd_tap.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching are added by the flow; the RTL ties scan_out low and leaves scan_in unread"
+
+# Five TopMetal1 taps a rail from the chip's TopMetal2 straps (flow/power_pins.tcl)
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+sources.VDD = [["TopMetal1", 381.885, 1513.980], ["TopMetal1", 1145.655, 1513.980], ["TopMetal1", 1909.425, 1513.980], ["TopMetal1", 745.585, 13.140], ["TopMetal1", 1509.355, 13.140]]
+sources.VSS = [["TopMetal1", 763.770, 1489.980], ["TopMetal1", 1527.540, 1489.980], ["TopMetal1", 363.700, 37.140], ["TopMetal1", 1127.470, 37.140], ["TopMetal1", 1891.240, 37.140]]
+
+# Lockup latches of the scan chains (flow/scan_stitch.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock, or one clock gate's branch, to another"
+
+# Outputs that the interface fixes: reserved report bits, and bit 9 of the
+# noise floor, which the window mean (at most 316) never reaches
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[19]", "rpt_data[49]", "rpt_data[50]", "rpt_data[51]", "rpt_data[52]", "rpt_data[53]", "rpt_data[54]", "rpt_data[55]"]
+reason = "rpt_data[55:49] are reserved zeros in the report layout, and the noise floor cannot exceed 316, so its bit 9 (rpt_data[19]) stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored; the APB slave takes an access in its setup phase and holds apb_pready low until the answer, so it needs no apb_penable"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_cdc.ack_q", "u_apb_cdc.req_q", "u_tap_cdc.ack_q", "u_tap_cdc.req_q"]
+reason = "request and acknowledge flags of the four-phase handshakes, each into a two-flop bhd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.dst_request", "u_tap_cdc.dst_request"]
+to = ["u_regs.request_q"]
+reason = "request word, held from before the request flag rises until the handshake ends, and taken when the synchronized request flag rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.src_response"]
+to = ["u_apb.apb_pslverr", "u_apb.prdata_q"]
+reason = "response word, held by the core from before the acknowledge rises until the request falls, and taken when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_cdc.src_response"]
+to = ["u_tap.dr_q", "u_tap.snapshot_q"]
+reason = "MBIST status snapshot, held by the core while the acknowledge is high, and taken when the synchronized acknowledge is seen"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_pclk_core_reset_sync.stage1_q", "u_pclk_core_reset_sync.stage2_q", "u_tck_core_reset_sync.stage1_q", "u_tck_core_reset_sync.stage2_q"]
+reason = "core reset, released in core_clk, and seen in pclk and tck so that waiting requests end at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q", "u_apb_reset_sync.stage2_q"]
+reason = "APB reset, released in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset_sync.stage1_q", "u_tap_reset_sync.stage2_q"]
+reason = "TAP reset, released in tck"
