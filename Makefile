@@ -74,7 +74,7 @@ own-final:
 
 # Release 1.1 from a clean checkout: the 1.0 flow, the Liberty ECO, sign-off
 # at both Liberty revisions side by side, then the project's checks with the
-# kit's revision
+# kit's revision, and hold at the test inputs at both revisions
 signoff: eco-liberty
 	status=0; \
 	mkdir -p build/signoff; \
@@ -87,6 +87,12 @@ signoff: eco-liberty
 	cat build/signoff/bhd-r11-lib013.log; \
 	$(MAKE) --no-print-directory own-final OWN_RESULTS=$(R11_RESULTS) OWN_WORK=build/checks/r11 \
 	  OWN_SPEF=build/signoff/bhd-r11/parasitics/slow_1p08V_125C.spef STDCELL_LIB_DIR=$(KIT_LIB_DIR) || status=1; \
+	for revision in 0.1.3 0.1.4; do \
+	  echo "own check: port-hold at Liberty $$revision"; \
+	  $(MAKE) --no-print-directory port-hold FINAL_DB=$(R11_RESULTS)/6_final.odb \
+	    SPEF_FAST=build/signoff/bhd-r11/parasitics/fast_1p32V_m40C.spef PORT_HOLD_WORK=build/reports/port_hold/$$revision \
+	    $$( [ $$revision = 0.1.4 ] && echo STDCELL_LIB_DIR=$(KIT_LIB_DIR) ) || status=1; \
+	done; \
 	exit $$status
 
 # Release 1.0 exactly as released: its flow, its ECO and its sign-off

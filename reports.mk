@@ -35,3 +35,20 @@ read-paths:
 	READ_DB=$(FINAL_DB) READ_SPEF=$(SPEF_SLOW) \
 	READ_MACROS="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist" \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/read_paths.tcl
+
+# Hold at the test inputs
+# Worst hold slack from each of scan_in[*], tdi and tms to any endpoint, in
+# every sign-off mode at the fast corner, against PORT_HOLD_MIN (ns). A port
+# without a hold path in a mode is listed as such, and must have one in shift.
+# PORT_HOLD_SLOW=1 adds the slow corner with SPEF_SLOW. The cell Liberty is
+# the one in STDCELL_LIB_DIR (checks.mk).
+PORT_HOLD_WORK ?= build/reports/port_hold
+PORT_HOLD_MIN  ?= 0.050
+PORT_HOLD_JOBS ?= 4
+PORT_HOLD_SLOW ?=
+
+.PHONY: port-hold
+
+port-hold:
+	$(REPORTS_PYTHON) scripts/port_hold.py --db $(FINAL_DB) --spef-fast $(SPEF_FAST) --work $(PORT_HOLD_WORK) \
+	  --min $(PORT_HOLD_MIN) --jobs $(PORT_HOLD_JOBS) $(if $(PORT_HOLD_SLOW),--slow --spef-slow $(SPEF_SLOW))
