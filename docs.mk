@@ -4,7 +4,7 @@ DOCS_PYTHON ?= $(or $(PYTHON),python3)
 DOCS_WORK   ?= build/docgen
 
 # The final database, by default the ECO result of this checkout's build
-FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/eco
+FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/r11
 FINAL_DB      ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 FINAL_CHAINS  ?= build/flow/orfs/results/ihp-sg13g2/bhd/base/scan_chains.txt
@@ -40,7 +40,7 @@ tap-table:
 	    "scripts/tap_table.py --out tests/cases/tap_table.svh"; exit 1; }
 
 # Layout picture of the README, scaled down from the flow's final routing image
-FINAL_REPORTS ?= build/flow/orfs/reports/ihp-sg13g2/bhd/eco
+FINAL_REPORTS ?= build/flow/orfs/reports/ihp-sg13g2/bhd/r11
 .PHONY: picture
 picture:
 	convert $(FINAL_REPORTS)/final_routing.webp.png -resize 640x -colors 64 runs/route.png

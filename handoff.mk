@@ -1,6 +1,6 @@
 # Agate-BHD hand-off views, included by the Makefile
 
-FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/eco
+FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/r11
 FINAL_DB      ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
@@ -68,10 +68,15 @@ $(HANDOFF_CELL_STAMP): handoff-cell-folder
 
 # The Makefile sets the final paths after this file is read, so they are
 # passed down to a second make that sees them in its prerequisites too.
+# The views of release 1.1 carry the kit's standard-cell Liberty, revision
+# 0.1.4, which the chip is timed with. HANDOFF_LIB_DIR set to the platform's
+# folder gives models of revision 0.1.3, as release 1.0 had.
+HANDOFF_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
 handoff:
-	$(MAKE) --no-print-directory handoff-views \
+	$(MAKE) --no-print-directory handoff-views STDCELL_LIB_DIR=$(HANDOFF_LIB_DIR) \
 	  FINAL_RESULTS=$(FINAL_RESULTS) FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory handoff-readback
+	$(MAKE) --no-print-directory handoff-readback STDCELL_LIB_DIR=$(HANDOFF_LIB_DIR)
 
 handoff-views: $(HANDOFF_VIEWS)
 

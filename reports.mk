@@ -1,20 +1,21 @@
 # Agate-BHD reports, included by the Makefile
 
 REPORTS_PYTHON ?= $(or $(PYTHON),python3)
-FINAL_RESULTS  ?= build/flow/orfs/results/ihp-sg13g2/bhd/eco
+FINAL_RESULTS  ?= build/flow/orfs/results/ihp-sg13g2/bhd/r11
 FINAL_DB       ?= $(FINAL_RESULTS)/6_final.odb
 
 # Timing by mode
 # Setup, hold, slew, capacitance and fanout of every sign-off mode at the slow
 # and fast corners, one openroad session each, with the SPEF of that corner.
-# The SPEF defaults are the files that the sign-off run writes. The target
-# fails on a missing or unparsed report, never on slack.
+# The defaults are release 1.1 and the SPEF files that its sign-off run (the
+# 0.1.4 configuration) writes. The target fails on a missing or unparsed
+# report, never on slack.
 # TIMING_PARSE_ONLY=1 parses the reports already in TIMING_WORK, and
 # TIMING_EXCERPT names a folder for the short excerpt of the run. The cell
 # Liberty is the one in STDCELL_LIB_DIR (checks.mk), for this target and
 # read-paths alike.
-SPEF_SLOW      ?= build/signoff/bhd/parasitics/slow_1p08V_125C.spef
-SPEF_FAST      ?= build/signoff/bhd/parasitics/fast_1p32V_m40C.spef
+SPEF_SLOW      ?= build/signoff/bhd-r11/parasitics/slow_1p08V_125C.spef
+SPEF_FAST      ?= build/signoff/bhd-r11/parasitics/fast_1p32V_m40C.spef
 TIMING_WORK    ?= build/reports/timing
 TIMING_JOBS    ?= 4
 TIMING_MODES   ?=
