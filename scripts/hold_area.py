@@ -20,7 +20,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default=str(RESULTS / "6_final.odb"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/hold_area"))
-    parser.add_argument("--pattern", default=r"^hold([0-9]+|_eco_[0-9]+_[0-9]+)$", help="names of the instances that hold repair and the ECO added")
+    parser.add_argument("--pattern", default=r"^(hold([0-9]+|_eco_[0-9]+_[0-9]+|_eco11_[0-9]+_[0-9]+)|port_delay_[0-9]+_\S+)$",
+                        help="names of the instances that hold repair and the ECO stages added")
     args = parser.parse_args()
 
     check = Check("hold-area")
@@ -33,7 +34,7 @@ def main():
     text = check.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", ROOT / "scripts/hold_area.tcl"],
                      work / "hold_area.log", timeout=900, env=environment)
     for line in text.splitlines():
-        if re.match(r"^(clock|buffers named|hold master|hold_buffers|cell_area) ", line):
+        if re.match(r"^(clock|buffers named|hold master|hold_buffers|unmatched_delay_cells|cell_area) ", line):
             print(f"  {line}")
 
     # Hold repair runs after the tree, so a database without one has none to count
@@ -48,6 +49,13 @@ def main():
     area = re.search(r"^cell_area ([0-9.]+) macro_area ([0-9.]+)$", text, re.M)
     if not hold or not area:
         check.fail("the hold-buffer or cell-area line is missing from the OpenROAD log")
+    # A delay cell outside the pattern is a hold fix that the figure would miss
+    unmatched = re.search(r"^unmatched_delay_cells (\d+)(.*)$", text, re.M)
+    if not unmatched:
+        check.fail("the unmatched delay-cell line is missing from the OpenROAD log")
+    if int(unmatched.group(1)):
+        check.problem(f"{unmatched.group(1)} delay cells are not named as hold buffers ({unmatched.group(2).strip()}), "
+                      f"so the pattern {args.pattern} misses them")
     cells = float(area.group(1))
     if cells <= 0.0:
         check.fail("the database has no standard-cell area")

@@ -19,6 +19,7 @@ set hold_area 0.0
 set count [dict create]
 set sum [dict create]
 set hold_masters [dict create]
+set unmatched {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -27,6 +28,8 @@ foreach inst [$block getInsts] {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
+  } elseif {[regexp {^sg13g2_dlygate} [$master getName]]} {
+    lappend unmatched $name
   }
   if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
     continue
@@ -49,4 +52,5 @@ foreach master [lsort [dict keys $hold_masters]] {
 
 lassign [cell_areas $block] cells macros
 puts [format "hold_buffers %d area %.3f" $hold_count $hold_area]
+puts "unmatched_delay_cells [llength $unmatched] [lrange [lsort $unmatched] 0 4]"
 puts [format "cell_area %.3f macro_area %.3f" $cells $macros]
