@@ -32,6 +32,20 @@ start = "build/flow/orfs/results/ihp-sg13g2/bhd/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 reason = "release 1.1 is a timing ECO on the release 1.0 database: the ports, pins, outline, clock tree and logic stay those of 1.0"
 
+# The ECO adds buffers and delay cells, and moves or removes no cell of 1.0
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# At most 1% of the 33,789 placed cells of 1.0
+[[goal]]
+figure = "cells_added"
+max = 338
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
