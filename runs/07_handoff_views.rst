@@ -239,3 +239,42 @@ Sign-off gave +0.115 ns of setup in shift and +0.014 ns of hold at the fast
 corner on the same database, with its own extraction. The models carry the
 handoff's extraction, so their figures can differ from sign-off's by about
 that much (21 ps of setup in shift, 5 ps of hold at the fast corner).
+
+Release 1.1 views
+-----------------
+
+The views of release 1.1 come from the Liberty ECO database of run 15, which
+run 16 rebuilt (record Release 1.1: the Liberty ECO). ``make handoff`` with
+the defaults of commit 75849c4 (variant r11, models from the kit's
+standard-cell Liberty 0.1.4) ran from an empty build/handoff and took 7 min
+36 s with 4 threads a session. The read-back now also names the Liberty
+revision of each model and fails on a model made with another one::
+
+   netlist: bhd linked, 33724 instances, 193 ports, 34246 nets
+   spef slow_1p08V_125C: 131 drivers without parasitics, each with no load; 0 partly annotated
+   spef fast_1p32V_m40C: 131 drivers without parasitics, each with no load; 0 partly annotated
+   sdc shift: stands alone, 831 commands, 3 clocks, the same when written again; check_setup: clean
+   sdc capture: stands alone, 1125 commands, 3 clocks, the same when written again; check_setup: clean
+   liberty bhd_func_slow_1p08V_125C: ... core_clk to rpt_valid rising 3.73 ns; standard cells revision 0.1.4
+   liberty bhd_func_fast_1p32V_m40C: ... core_clk to rpt_valid rising 1.53 ns; standard cells revision 0.1.4
+   def: die 2291.04 x 1527.12 um, 136423 instances, 34248 nets, 195 pins
+   lef: signal pins 66 east on Metal3, 107 south on Metal2, 20 west on Metal3; VDD and VSS 5 and 5 shapes on TopMetal1
+   gds: top cell bhd, 413 cells, bounding box 0 0 2291.04 1527.12 um, 35 layers
+   handoff-readback: PASS
+
+The 39 added cells are the only change of the netlist, and the pins, the
+abstract and the GDS layers are those of 1.0. Each model session's own
+slack, with the handoff's extraction and the kit's 0.1.4:
+
+============================ ============== ==============
+Session                      Setup (ns)     Hold (ns)
+============================ ============== ==============
+func, slow_1p08V_125C        +0.062         +0.194
+func, fast_1p32V_m40C        +1.725         +0.027
+shift, slow_1p08V_125C       +0.136         +0.194
+shift, fast_1p32V_m40C       +0.525         +0.027
+============================ ============== ==============
+
+Sign-off with 0.1.4 gave +0.061 ns of setup and +0.026 ns of hold on the
+same database. ``make handoff HANDOFF_LIB_DIR=$FLOW_HOME/platforms/ihp-sg13g2/lib``
+writes models of revision 0.1.3 instead, and was not run on 1.1.

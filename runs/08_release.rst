@@ -161,7 +161,8 @@ platforms/ihp-sg13g2/lib links the kit's files:
 
 On the run 09 database the same comparison had given -0.095 ns and -0.002 ns.
 The block is signed off against revision 0.1.3, which flow and sign-off both
-read, and has not been closed against 0.1.4.
+read, and has not been closed against 0.1.4. Release 1.1 closes it against
+both revisions (runs/10).
 
 Figures
 -------

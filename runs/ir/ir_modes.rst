@@ -174,6 +174,30 @@ again without the new option. It passes with SHIFT PASS on all eight chains, and
 its shift.log matches the release run's line for line, apart from
 Verilator's closing lines (source line of ``$finish``, wall time).
 
+Release 1.1
+-----------
+
+The scripts of the release run read the kit's standard-cell Liberty 0.1.4 for
+the cells' power, where the flow, sign-off and the idle-power check read the
+platform's 0.1.3. They now take it from ``STDCELL_LIB_DIR``, by default 0.1.3.
+On the release 1.0 database the same shift activity gives 15.69 mW and a drop
+of 1.47 mV (VDD) with 0.1.3, against 15.85 mW and 1.48 mV with 0.1.4, so the
+figures above stand within 1%.
+
+``make ir-reports`` on the release 1.1 database of run 15, with
+``STDCELL_LIB_DIR`` at the kit's 0.1.4 and the SPEF of the 0.1.4 sign-off,
+gave (ir_reports_r11.txt):
+
+======== ========= ========== ============ ============= ============= ============= =============
+Mode     Power mW  x1.25 mW   VDD mV       VDD %         VSS mV        VSS %         Result
+======== ========= ========== ============ ============= ============= ============= =============
+shift    15.86     19.82      1.48         0.137         1.45          0.134         pass
+capture  45.27     56.59      4.43         0.410         4.17          0.386         pass
+mbist    48.72     60.90      5.25         0.486         4.79          0.444         pass
+======== ========= ========== ============ ============= ============= ============= =============
+
+The 39 cells of the ECO change none of them by more than 0.004 points.
+
 Not covered
 -----------
 
