@@ -28,6 +28,12 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      on run 11
 13   release,       57bfed5   +0.115   0.00     +0.014   0         0     530,364     50.64%  08_release.rst
      signed off
+14   Liberty ECO,   f098895   -0.012   -0.012   +0.032   0         0     -           -       10_liberty_eco.rst
+     50 ps margin
+15   Liberty ECO,   f098895   +0.061   0.00     +0.026   0         0     530,937     50.66%  10_liberty_eco.rst
+     signed off
+16   release 1.1,   edefdd2   +0.061   0.00     +0.026   0         0     530,937     50.66%  10_liberty_eco.rst
+     signed off
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -48,3 +54,11 @@ build folder. Run 12 is the ECO stage of 07f1fba on run 11's routed database,
 finished to GDS and signed off. Run 13 is one ``make signoff`` of commit
 57bfed5 from an empty build folder, release 1.0: sign-off passed with the
 record check comparing, and it reproduced run 12's figures.
+Runs 14 to 16 are release 1.1, the Liberty ECO on the release 1.0 database.
+Their slack is at the kit's standard-cell Liberty 0.1.4, the worst of every
+mode and corner. Run 14 is the ECO stage with a 50 ps setup margin (the
+script of f098895 with that one figure changed), judged by the ECO's own
+extraction and by a sign-off run stopped in its DRC check. Run 15 is the
+stage of f098895 on run 13's database, signed off in both configurations.
+Run 16 is one ``make signoff`` of commit edefdd2 from an empty build folder,
+release 1.1.

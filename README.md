@@ -11,73 +11,82 @@ eight scan chains.
 
 ![Routed block](runs/route.png)
 
-The routed block of release 1.0 (run 13, `make picture` from the flow's final
+The routed block of release 1.1 (run 16, `make picture` from the flow's final
 routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 57bfed5. One
-`make signoff` of that commit from a fresh clone with an empty build folder
-(run 13, runs/08, 151 minutes on 8 threads) gave SIGNOFF PASS at `bhd`, with
-30 checks passed and the record check comparing all 25 recorded figures with
-runs/signoff.csv, and every project check of `make own-final` passed on its
-final netlist and database. `make handoff` built and read back every view
-from that database (runs/07, Release views). Later commits add `make
-lockup-proof`, `make picture`, the lockup proof's bad cases in CI, and the
-records of that run, and give the scan shift simulation an optional capture
-phase for the IR of capture (off in `make scan-shift`, which passed again
-unchanged on the release netlist). They change no RTL, constraint, flow or
-ECO script, so `make signoff` of any of them rebuilds the same block.
+**Status: release 1.1, signed off at both standard-cell Liberty revisions.**
+Release 1.1 is commit edefdd2. One `make signoff` of that commit from a fresh
+clone with an empty build folder (run 16, runs/10) rebuilt the release 1.0
+database, ran the Liberty ECO on it, and gave SIGNOFF PASS in both sign-off
+configurations: bhd-r11 (signoff/bhd_r11.toml, the kit's Liberty 0.1.4, with
+a frozen table against 1.0) and bhd-r11-lib013 (signoff/bhd.toml pointed at
+the same database, the flow platform's 0.1.3), each with its record check
+comparing all 25 figures. Every project check passed on the final netlist and
+database, and so did `make port-hold` at both revisions. Release 1.0 is
+commit 57bfed5 (run 13, runs/08), closed against 0.1.3 only, and
+`make signoff-1.0` still builds and signs it off as released. Later commits
+point the report targets at 1.1, make the hold-area check count the Liberty
+ECO's delay cells, add three goals on the ECO's size to bhd_r11.toml (checked
+on run 16's database, runs/10) and update the documents. They change no RTL,
+constraint, flow or ECO script.
 
 ## Targets and results
 
-Figures are from run 13, the release run: one `make signoff` of commit
-57bfed5 from an empty build folder, and the reports and views made afterwards
-on its database.
+The 1.1 figures are from run 16, the release run of commit edefdd2, and the
+reports made on its database. Where the two Liberty revisions differ, 0.1.4
+comes first. The 1.0 figures are from run 13, the release run of commit
+57bfed5, at revision 0.1.3.
 
-| Target | Limit | Result | Run, commit |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 0 open, record compared (25 of 25) | run 13, 57bfed5 |
-| Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | signoff bench, run 13 |
-| Instances at first synthesis | nearest 32,000 | 26,939 without buffers (ENGINES = 1) | runs/01, 2d01328 |
-| Bench on RTL and both netlists | every run passes | 16 of 16 items; gatesim 22 of 22 | signoff bench, gatesim, run 13 |
-| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | signoff mutants, run 13 |
-| Coverage, lines and branches | 90% | 99.30%, 95.38% | signoff coverage, run 13 |
-| Equivalence, final netlist | proved | synthesized and RTL (6 of 13,230 points by 20,000 random cycles) | signoff equiv, rtl, run 13 |
-| Starting utilization | 47% | 46.29% (50.64% final) | runs/02, bae4527; run 13 |
-| South pin window | at least 110 um | 284.66 um | floorplan check in CI, 57bfed5 |
-| Setup in every mode, extracted, 5% OCV | 0 ns | +0.115 ns (tdo, shift, slow) | signoff slack, run 13 |
-| Hold in every mode, slow and fast | 0 ns | +0.014 ns (fast, scan_in[6] to an SCD pin) | signoff slack, run 13 |
-| core_clk port registers from mean arrival | at most 0.5 ns | 0.265 ns | signoff clocks, run 13 |
-| Clock-pin slew, typical corner | at most 150 ps | 107.0 ps (run 09: 149.0 ps) | signoff clocks, run 13 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.534 ns (at most 0.595) | signoff electrical, run 13 |
-| Static IR drop per rail, search | 1.6% at search power | 0.33% (3.54 mV) at 38.1 mW, slow corner | signoff power, ir, run 13 |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.137%, 0.414%, 0.487% (VDD; activity from netlist simulations) | make ir-reports, run 13 |
-| DRC (main and extra rules), LVS | no marker | none; every pin on its net; no fill drawn | signoff drc, lvs, run 13 |
-| Idle standard-cell power | at most 15% of full load | 8.87% (2.58 of 29.09 mW, slow corner, extracted) | make idle-power, run 13 |
-| Longest chain against shortest | within 1% | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains, run 13 |
-| Scan shift, every chain, final netlist | pass | passes, 8 chains, 8,000 bits | make scan-shift, run 13 |
-| Hold buffers | under 8% of cell area | 2.53% (841 cells) | make hold-area, run 13 |
-| Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (status 000003ff), finds the fault in M2 (000103ff) | make bist-netlist, run 13 |
-| Control outputs known after reset | no X | none unknown, RTL and final netlist | make reset-x, run 13 |
-| Lockup-latch exception outside shift | proved | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof, run 13 |
-| SRAM read registers from DOUT | about 300 um | 217.4 um (S2), M1 and M3 74.2 um, after the tree | flow logs, run 13 |
-| SRAM read-path slack, func, slow | 0 ns | +1.070 ns (M3) or more | make read-paths, run 13 |
+| Target | Limit | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
+| Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
+| Instances at first synthesis | nearest 32,000 | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
+| Bench on RTL and both netlists | every run passes | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
+| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | same | signoff mutants |
+| Coverage, lines and branches | 90% | 99.30%, 95.38% | same | signoff coverage |
+| Equivalence, final netlist | proved | synthesized and RTL (6 of 13,230 points by 20,000 random cycles) | same | signoff equiv, rtl |
+| Starting utilization | 47% | 46.29% (runs/02, bae4527); 50.66% final | 50.64% final | runs/02, signoff placement |
+| South pin window | at least 110 um | 284.66 um | same | floorplan check in CI |
+| Setup in every mode, extracted, 5% OCV | 0 ns | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
+| Hold in every mode, slow and fast | 0 ns | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
+| Hold from scan_in, tdi and tms, fast | +0.050 ns (1.1) | +0.112 ns (scan_in[3]); +0.135 ns (tdi) | +0.014 ns (scan_in[6]) | make port-hold |
+| core_clk port registers from mean arrival | at most 0.5 ns | 0.265 ns | 0.265 ns | signoff clocks |
+| Clock-pin slew, typical corner | at most 150 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
+| Static IR drop per rail, search | 1.6% at search power | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| DRC (main and extra rules), LVS | no marker | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
+| Idle standard-cell power | at most 15% of full load | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
+| Longest chain against shortest | within 1% | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
+| Scan shift, every chain, final netlist | pass | passes, 8 chains, 8,000 bits | same | make scan-shift |
+| Hold buffers | under 8% of cell area | 2.61% (868 cells, of which 27 from the Liberty ECO; the check of edefdd2 missed those 27 and gave 2.53%) | 2.53% (841 cells) | make hold-area |
+| Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
+| Control outputs known after reset | no X | none unknown, RTL and final netlist | same | make reset-x |
+| Lockup-latch exception outside shift | proved | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
+| SRAM read-path slack, func, slow | 0 ns | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
-`make handoff` writes the views for the chip top from the final database into
-build/handoff and reads each one back (runs/07): GDS, DEF, the scan-stitched
-netlist, a LEF abstract, Liberty timing models for functional mode and scan
-shift at the slow and fast corners, SPEF at both corners and one stand-alone
-SDC per mode. The integration notes (doc/integration.rst) describe how to use
-them, with the pin order (doc/pins.csv, `make pin-order`), the chain order
-with lockup-latch placement (doc/scan_chains.csv, `make chain-order`), the
-TAP instruction table (doc/interface.rst, checked by `make tap-table`), the
-IR budget and fill. `make timing-reports` writes setup and hold of every mode
-at both corners (excerpt in runs/timing), `make ir-reports` the static IR of
-shift, capture and MBIST (runs/ir), and `make read-paths` the SRAM read
-paths.
+`make handoff` writes the views of release 1.1 for the chip top from its
+final database into build/handoff and reads each one back (runs/07): GDS,
+DEF, the scan-stitched netlist, a LEF abstract, Liberty timing models for
+functional mode and scan shift at the slow and fast corners, SPEF at both
+corners and one stand-alone SDC per mode. The models are written with the
+kit's standard-cell Liberty 0.1.4 and name it (`HANDOFF_LIB_DIR` picks another
+copy). The integration notes (doc/integration.rst) describe how to use them,
+which Liberty revision each release was closed against, the pin order
+(doc/pins.csv, `make pin-order`), the chain order with lockup-latch placement
+(doc/scan_chains.csv, `make chain-order`), the TAP instruction table
+(doc/interface.rst, checked by `make tap-table`), the IR budget and fill.
+`make timing-reports` writes setup and hold of every mode at both corners
+(excerpts in runs/timing), `make ir-reports` the static IR of shift, capture
+and MBIST (runs/ir), `make read-paths` the SRAM read paths and
+`make port-hold` the hold slack from each test input. These targets take the
+standard-cell Liberty from `STDCELL_LIB_DIR`, by default the flow platform's
+0.1.3.
 
 ## Test command
 
@@ -89,27 +98,34 @@ placement with its own checks (unconstrained endpoints, unmatched constraints,
 illegal macros, unconnected supplies), `signoff run --early` on the placed
 database, the floorplan check, the TAP table bench, and `make lockup-proof`
 on its small bad cases, each of which must fail. On a clean clone with an
-empty HOME it took 1,032 s at commit 649a0a1.
+empty HOME it took 1,184 s at commit c06d9ed, and 2,627 s at commit 65ae6b9,
+run at the lowest priority beside two sign-off runs.
 
-`make signoff` rebuilds the block from a clean checkout: synthesis, floorplan,
-scan, placement, clock tree, routing, the ECO stage on the routed database
-(`make eco`), GDS, then the whole sign-off run, which compares its figures
-with runs/signoff.csv, and the project's own checks on the final netlist
-(scan chains, scan shift, netlist MBIST, four-state reset, idle power,
-hold-buffer area, clock report). It takes about two and a half hours on 8
-threads. `make record` runs the sign-off with `--record` instead, and is used
-only when a change is meant to move the recorded figures.
+`make signoff` builds release 1.1 from a clean checkout: synthesis,
+floorplan, scan, placement, clock tree, routing and the 1.0 ECO stage
+(`make eco`) give the release 1.0 database, and the Liberty ECO
+(`make eco-liberty`) gives 1.1 and its GDS. The two sign-off runs of 1.1 then
+go side by side, each comparing its figures with its own rows of
+runs/signoff.csv, and the project's own checks run on the final netlist and
+database (scan chains, scan shift, netlist MBIST, four-state reset, idle
+power, hold-buffer area, clock report, lockup proof), followed by
+`make port-hold` at both revisions. The target fails if any part fails. It
+took 206 minutes on 8 threads in run 16. `make signoff-1.0` signs off release
+1.0 exactly as released, with its own checks. `make record` and
+`make record-1.0` run the sign-off with `--record` instead, and are used only
+when a change is meant to move the recorded figures.
 
 The sign-off command `signoff` is the tool that judges the block; the project
 needs it installed, with ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
 Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
-`make route`, `make eco`, `make handoff`, `make timing-reports`,
-`make ir-reports`, `make read-paths`, `make pin-order`, `make chain-order`,
-`make tap-table`, `make scan-chains`, `make scan-shift`, `make bist-netlist`,
-`make reset-x`, `make idle-power`, `make hold-area`, `make clock-report`,
-`make lockup-proof`.
+`make route`, `make eco`, `make eco-liberty`, `make handoff`,
+`make timing-reports`, `make ir-reports`, `make read-paths`,
+`make port-hold`, `make pin-order`, `make chain-order`, `make tap-table`,
+`make scan-chains`, `make scan-shift`, `make bist-netlist`, `make reset-x`,
+`make idle-power`, `make hold-area`, `make clock-report`,
+`make lockup-proof`, `make picture`.
 
 ## Open items
 
@@ -118,26 +134,30 @@ signoff/pending is empty. What is open, and what the runs did not check:
 - The rtl check proves all but 6 of 13,230 compare points (FHT square root),
   which rest on 20,000 random cycles. A kept carry-save tree in the RTL proved
   them in a trial, but it is an RTL change after the freeze (runs/06).
-- The flow, sign-off and the views use the platform's copy of the
-  standard-cell Liberty (revision 0.1.3). On the release database the kit's
-  revision 0.1.4 gives -0.230 ns of setup at the slow corner (func and
-  capture, 12 endpoints) and -0.012 ns of hold at the fast corner
-  (`make timing-reports` with that Liberty, runs/08). The block has not been
-  closed against 0.1.4.
-- Hold margin is thin: +0.014 ns at the fast corner, from scan_in[6] into the
-  first flip-flop of chain 6, with a minimum input delay of 0 ns on scan_in
-  (doc/integration.rst, What is not signed off).
+- Release 1.1 keeps +0.026 ns of hold at 0.1.4 (fast corner) on the data
+  pins of plan macro P0, whose hold time is the block's longest. It passes,
+  but it is the thinnest margin of the block.
+- The Liberty ECO repairs every mode through the flow's own SDC, which leaves
+  scan_en and test_mode free. Paths that only the shift mode's common 40 ns
+  edge creates are left to sign-off, which found no miss in them (runs/10).
+- Release 1.0 was timed with 0.1.4 only by the project's own reports, not by
+  the sign-off command. Its IR reports of the test modes (runs/ir) read the
+  kit's 0.1.4 cells, while its timing, sign-off and idle power read 0.1.3;
+  the scripts now all read `STDCELL_LIB_DIR`, by default 0.1.3. The same
+  shift run gave 1.47 mV with 0.1.3 against 1.48 mV with 0.1.4.
+- The views of 1.0 as built at run 13 carry no Liberty revision, and the
+  read-back now fails on them. `make handoff` with the 1.0 settings builds
+  them again with it.
 - The block draws no fill, and the kit's density rules can only be met by the
   chip's fill over its area (doc/integration.rst).
-- `make lockup-proof` is not part of `make signoff`, because it was written
-  after the release commit. It passed on the release netlist (runs/08).
 - Dynamic IR was not analysed, and the tap mode was not run for IR. Capture
   IR rests on pseudo-random chain loads, not on an ATPG pattern set.
 - No timing models are written for capture, MBIST and TAP access, and the
   functional and shift models were not compared with flat timing of a chip.
-- The project's own timing reports count antenna diodes as loads, so they
-  show one pin over the fanout limit (place8962/X, 5 loads and 4 diodes),
-  where sign-off's electrical check, which does not count diodes, passes.
+- The project's own timing reports count antenna diodes as loads. On 1.0
+  they showed one pin over the fanout limit (place8962/X, 5 loads and 4
+  diodes), where sign-off's electrical check, which does not count diodes,
+  passed. On 1.1 they show none.
 - Four mutants survive because no port or register shows them: bit 6 of the
   search unit's pass dwell (the metric unit copies it an even number of
   cycles later), bit 9 of the peak (the metric never exceeds 316), the choice
