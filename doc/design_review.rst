@@ -5,6 +5,8 @@ The plan was reviewed by reading it against the requirements and working
 concrete cases through it. Each fault below was shown with a failing case and
 fixed in the plan before the RTL was written. A second read of the plan added
 the cases R2-1 to R2-4, and a read of the signed-off block added RV-1 to RV-6.
+The plan of release 1.2 (the report counters and the method of their ECO) was
+read in the same way and added RE-1 to RE-8.
 The last column names the test or run that covers the fix. A bench run is named as in design.json (``test=NAME``).
 
 .. list-table::
@@ -226,3 +228,86 @@ The last column names the test or run that covers the fix. A bench run is named 
      - The drawing and its text describe the built floorplan, with its
        channels and pin windows.
      - Specification, Floorplan
+   * - RE-1
+     - A new register that takes its clock, reset and scan enable from the
+       nearest register can land on the register unit's gate (a toggle then
+       misses reports taken while no access runs), on an engine's gate, or
+       on a register without reset. The 16 bits of a counter would share one
+       clock leaf of eight sinks, 24 loads against the fanout limit of 8,
+       which repair leaves alone on clock nets.
+     - Serious
+     - Each new register takes its clock and reset from the same sources as
+       in the synthesis of the patched RTL: the report gate for the toggles,
+       the register unit's gate for the copies and counters, the synchronized
+       core reset for all. A clock pin joins only a leaf of its own gate's
+       tree with fewer than eight loads.
+     - equiv and rtl (register clocks and resets), sign-off electrical
+       (fanout, slew), the 1.2 bench on the final netlist, reset-x (run 17)
+   * - RE-2
+     - Signatures compared on the mapped netlists call unchanged logic
+       changed, because ABC restructures logic far from an edit. A small
+       register unit resynthesized with two more counters flagged 82
+       endpoints of which 17 had changed, and 13 of 16 bits of an unrelated
+       register.
+     - Serious
+     - The endpoints are compared on both designs taken to Yosys's internal
+       gates before ABC, where the structure follows the RTL. On the mapped
+       netlists 1,860 endpoints differ, 861 of them in the engine. Before
+       ABC, 235 do: the 108 pins of the 36 new registers, 124 endpoints of the
+       register unit, the plan gate's enable register and IDCODE bits 28 and
+       29.
+     - The stage's list of changed endpoints (run 17)
+   * - RE-3
+     - The old netlist is the 1.0 synthesis, but the edit lands on the 1.1
+       database, where cells are resized, buffered, cloned and scan-replaced,
+       so signatures taken on the database do not match.
+     - Serious
+     - Signatures are compared between the two syntheses only. The database is
+       reached by instance name, which resizing and cloning keep, and a
+       reused net is the one at its driver's pin in the database. The stage
+       stops on a driver that the database lacks.
+     - The stage's edit step; equiv of the final netlist (run 17)
+   * - RE-4
+     - If only one or two chains pass the register unit's branch, inserting
+       the new registers only at same-branch links adds 17 to 34 flip-flops
+       to those chains, against a tolerance of four (1% of 434).
+     - Serious
+     - Each chain takes a share so that the shorter chains take more, at its
+       link nearest the new registers, with a lockup latch wherever the
+       branch then changes. The chains went from 434 to 435 to 439 to 440
+       flip-flops, with 12 new lockup latches.
+     - The stage's chain lines, scan-chains, scan-shift and lockup-proof on
+       the final netlist, shift hold in sign-off (run 17)
+   * - RE-5
+     - The filled rows of 1.1 leave no free site, and a rule that removes
+       every cell that drives nothing also removes the antenna diodes.
+     - Serious
+     - The fill is removed before the edit and placed again at the end. Only
+       cells whose output lost its last load in the edit are removed, back
+       through their inputs, with the diodes on those nets alone, and
+       antennas are repaired after routing.
+     - check_placement in the stage, sign-off antenna, DRC and LVS (run 17)
+   * - RE-6
+     - Repair sizes cells at their start points and on estimated wires, and
+       the only check after routing stops the stage.
+     - Minor
+     - The new cells are legalized before repair, repair reads the extracted
+       wires of 1.1 for every net that it did not make, and what it adds is
+       legalized again. The check on extracted parasitics of every mode still
+       stops the stage, and a miss there is mended by a new round of the
+       stage.
+     - eco-timing-after (run 17)
+   * - RE-7
+     - Unnamed new registers cannot be paired by the equivalence check, and
+       the plan did not name the reference of the ECO's sign-off.
+     - Minor
+     - New registers and their nets keep their names from the synthesis of the
+       patched RTL. The reference for equiv is the 1.0 synthesis with the
+       changed cones replaced, and rtl compares with the patched RTL.
+     - Sign-off equiv and rtl of signoff/bhd_r12.toml (run 17)
+   * - RE-8
+     - A read of REPORTS and then DETECTS can show DETECTS above REPORTS when
+       a detected report is taken between the reads.
+     - Minor
+     - The interface says to read DETECTS first.
+     - Interface, Registers

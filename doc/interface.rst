@@ -122,7 +122,7 @@ Registers
 ============= ============ ====== ============ ===============================================
 Address       Name         Access Reset        Content
 ============= ============ ====== ============ ===============================================
-0x000         ID           RO     0x4248_4401  Block identifier and version
+0x000         ID           RO     0x4248_4402  Block identifier and version
 0x004         CONFIG       RO     ENGINES      2:0 ENGINES
 0x008         CTRL         RW     0x0000_0008  3:0 QSHIFT, the quantizer's shift
 0x00C         STATUS       RO/W1C 0x0000_0008  See below
@@ -131,6 +131,8 @@ Address       Name         Access Reset        Content
 0x018         LATE         RO/WC  0            15:0 LATE_COUNT, late windows
 0x01C         LOST         RO/WC  0            15:0 LOST_COUNT, discarded results
 0x020         ABORT        RO/WC  0            15:0 ABORT_COUNT, windows cut short
+0x024         REPORTS      RO/WC  0            15:0 REPORT_COUNT, reports taken
+0x028         DETECTS      RO/WC  0            15:0 DETECT_COUNT, reports taken with detect set
 0x030         MBIST_CTRL   WO     -            Writing 1 to bit 0 starts MBIST
 0x034         MBIST_STATUS RO     0            9:0 done, 19:10 fail, 20 busy, 21 start_ignored
 0x400-0x7FC   PLAN         RW     memory       Shadow plan entry d at 0x400 + 4d
@@ -138,9 +140,27 @@ Address       Name         Access Reset        Content
 
 Counters saturate at 0xFFFF. A write of any value clears a counter (WC). An
 event in the same cycle as the clearing write leaves the counter at 1, and on a
-W1C bit a set in the same cycle as the clear wins. ABORT_COUNT counts windows
+W1C bit a set in the same cycle as the clear wins. Bits 31:16 of a counter
+read 0. ABORT_COUNT counts windows
 whose dwell ended, or whose stream had a framing error, before the window was
-complete. Windows that MBIST abandons are not counted. Reads of COMMIT and
+complete. Windows that MBIST abandons are not counted.
+
+REPORT_COUNT counts reports taken at the report port, that is, cycles with
+rpt_valid and rpt_ready both high. DETECT_COUNT counts those of them whose
+detect bit (rpt_data[39]) is set. Read DETECTS before REPORTS: a report can be
+taken between the two reads, and in this order DETECT_COUNT never exceeds
+REPORT_COUNT unless a counter was cleared alone. A report is counted in both counters in the
+same core cycle, one or two core_clk cycles after the handshake, so an APB
+read whose setup phase begins after the handshake returns a count that
+includes it. A clearing write and a report counted in the same cycle leave 1,
+so a report taken up to two cycles before the clearing write takes effect
+may be counted after the clear. Each counter is cleared only by its own
+address. The counters count through MBIST, since a report that waits when MBIST
+starts is still taken. Addresses 0x02C to 0x02F are not mapped.
+
+Release 1.2 added REPORTS and DETECTS, and changed ID from 0x4248_4401 (releases
+1.0 and 1.1) to 0x4248_4402. In releases 1.0 and 1.1, 0x024 and 0x028 are not
+mapped. Reads of COMMIT and
 MBIST_CTRL return 0, and writing 0 to their bit 0 does nothing.
 Writes to CTRL bits above 3 are ignored and those bits read 0. A new QSHIFT
 applies to the next pass that starts.
@@ -208,11 +228,11 @@ unlisted codes gives a 1-bit register that captures 0 and whose Update-DR
 leaves test_mode at 0, and that each listed instruction does what its
 Function entry says.
 
-The IDCODE is version 0x1 in bits 31:28, part number 0xB4D1 in bits 27:12,
+The IDCODE is version 0x2 in bits 31:28, part number 0xB4D1 in bits 27:12,
 the manufacturer code in bits 11:1 and 1 in bit 0. The block does not choose
 the manufacturer code: it is the parameter ``MANUFACTURER``, which the chip
 sets to its own JEDEC code when it instantiates and hardens the block. The
-hand-off views are built with 0.
+hand-off views are built with 0. Releases 1.0 and 1.1 have version 0x1.
 
 An MBIST_STATUS snapshot is requested from the core at the Update-IR that
 selects MBIST_STATUS or MBIST_CTRL, and again after each answer for as long as
@@ -234,7 +254,8 @@ core_rst_n
    Every core register, the plan sequencer, the sample buffer state, the
    search, the metric unit, the report stage and MBIST return to reset.
    s_axis_tready and rpt_valid are low. plan_valid is 0, the dwell index is
-   invalid, the counters are 0 and core_reset_seen is 1. A waiting report is
+   invalid, the counters (REPORT_COUNT and DETECT_COUNT included) are 0 and
+   core_reset_seen is 1. A waiting report is
    lost. An APB access that waits on the core, or starts while the pclk side
    sees the core in reset, ends with apb_pslverr. A TAP request that waits
    is lost. The core accepts the next request only after it has seen the
@@ -244,7 +265,8 @@ presetn
    The APB side returns to idle, with apb_pready low. An access in progress
    is abandoned, and may or may not have taken effect in the core. The first
    access after presetn rises is served normally, once the core has finished
-   any request that it was serving.
+   any request that it was serving. The counters, which are core registers,
+   keep their values and keep counting.
 
 trst_n
    The TAP goes to Test-Logic-Reset, the instruction register to IDCODE and
@@ -272,4 +294,10 @@ Window ending after the spacing limit    Searched when the engines are free, lat
                                          LATE_COUNT
 Dwell ends inside its window             Window abandoned, ABORT_COUNT
 Access to the core while it is in reset  apb_pslverr; a TAP request is lost
+Report counted in the cycle of a counter The counter reads 1 afterwards (the clear goes
+clear                                    first)
+core_rst_n asserted in the cycle of a    The report is not taken, since rpt_valid falls
+report handshake                         with the reset, and both counters read 0
+presetn during a clearing write          The clear may or may not have taken effect; the
+                                         counters keep counting
 ======================================== =====================================================

@@ -532,3 +532,85 @@ Sizing
 ``ENGINES`` is a parameter of ``bhd``. It is set to the value (1, 2 or 4) whose
 first synthesis comes nearest 32,000 instances, and the outline is drawn after
 that choice. The counts are recorded in runs/.
+
+Releases
+--------
+
+Release 1.0 is the block as the flow builds it, with the hold and electrical
+ECO of flow/eco.tcl. Release 1.1 is that database after a timing ECO that
+closes it against the kit's standard-cell Liberty 0.1.4 as well as the
+platform's 0.1.3 (flow/eco_liberty.tcl). Neither changes the function.
+
+Release 1.2 is a functional ECO on the final database of release 1.1. The RTL
+and scripts of 1.0 and 1.1 stay as they are, so that ``make`` still rebuilds
+both. The RTL and testbench change is a patch in eco/, which make applies to
+a copy under build/, and the layout change is a scripted stage on the routed
+database of 1.1.
+
+Report counters (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payload controller monitors each port's acquisition over APB without
+reading the report stream. Release 1.2 adds two counters to the register unit,
+REPORT_COUNT (reports taken at the report port) and DETECT_COUNT (those with
+the detect bit set), at 0x024 and 0x028 (doc/interface.rst, Registers). ID
+becomes 0x4248_4402 and the IDCODE version field 0x2.
+
+The counters follow the existing ones. The report stage keeps two toggle
+flip-flops on its gated clock, which change state on each report taken and on
+each report taken with detect set. The register unit compares each toggle with
+a copy of its last value, as it does for the drop, late, lost and abort
+toggles, so that a change wakes its gated clock and is counted once. The
+copies and the two 16-bit counters are reset by the core reset alone. No
+other unit changes, and no new clock gate, port or crossing is added.
+
+ECO method (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage (``make eco-function``) starts from the final database of release
+1.1 and makes the change in five steps.
+
+1. Synthesis. The patched RTL is synthesized with the project's own settings.
+   The synthesis of 1.0 is the old netlist and this one the new.
+2. Difference. Both designs are also taken to Yosys's internal gates, the same
+   coarse synthesis stopped before ABC, where the structure still follows the
+   RTL. Every net there gets a structural signature: a port, a register output
+   or a macro output is named by its instance and pin, a constant is its
+   value, and any other cell combines its type and the signatures at its
+   pins in order. An endpoint (a register, macro or clock-gate input, or an
+   output port) has changed if it is new or its signature differs. ABC
+   restructures logic far from an edit, so the mapped netlists are not
+   compared for this.
+3. Edit. Each changed endpoint takes its cone from the mapped new synthesis,
+   down to registers, ports and any net whose mapped signature the old
+   synthesis also has, which is reused. The new cells are created in the
+   database under names ``eco12_N``, and new registers and their output nets
+   keep their names from the new synthesis. A new register is
+   sg13g2_sdfrbpq_1. Its clock, reset and scan enable come from the same
+   sources as in the new synthesis: the clock joins the nearest leaf of its
+   own clock gate's tree that has fewer than eight loads, because the
+   Liberty fanout limit holds on clock nets, which repair leaves alone. Every
+   cell whose output loses its last load in the edit is removed, with any
+   antenna diode on that net, and so on back through its inputs.
+4. Scan. The new registers are stitched into the chains so that the shorter
+   chains take more of them and the longest stays within 1% of the shortest.
+   Each chain takes its share at the link nearest the new registers, and
+   a lockup latch goes wherever the chain then changes clock branch.
+5. Layout. The fill is removed and the new cells are legalized with every
+   other cell locked. Timing is repaired at the slow and fast corners of both
+   Liberty revisions, on the extracted wires of 1.1 and on placement
+   estimates for the new nets, and what repair adds is legalized the same
+   way. The nets of new and moved pins are routed again, antennas are
+   repaired, and the rows are filled again. The stage writes the database,
+   the chain order and the GDS.
+
+New cells start at the centre of the existing cells that they connect to,
+and a new register starts among the registers of its own clock gate. The
+1.0 synthesis with the changed cones replaced is written as the reference
+for equivalence with the final netlist, so the logic that did not change is
+compared with the structure that it was built from.
+
+Before the edit and again at the end, every mode's own constraints (func,
+shift, capture, mbist and tap) are timed at the slow and the fast corner of
+both Liberty revisions on extracted parasitics, scaled for each corner as
+sign-off scales them, and the stage stops if any endpoint is negative.
