@@ -26,6 +26,8 @@ STAGES = {
                  "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "eco_liberty": ([], ["flow/eco_liberty.tcl", "constraints/bhd_flow.sdc",
                          "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
+    "eco_function": ([], ["flow/eco_function.tcl", "constraints/bhd_flow.sdc",
+                          "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "checks": ([], ["constraints/*.sdc", "flow/check_stage.tcl"]),
 }
 

@@ -1,0 +1,896 @@
+# Agate-BHD release 1.2 ECO
+
+# Read both standard-cell revisions, each at the slow and the fast corner
+set kit_lib $::env(BHD_KIT_LIB_DIR)
+set flow_lib $::env(PLATFORM_DIR)/lib
+set corner_libs [dict create \
+  slow_014 [list $kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}$::env(ADDITIONAL_SLOW_LIBS)] \
+  fast_014 [list $kit_lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}$::env(ADDITIONAL_FAST_LIBS)] \
+  slow_013 [list $flow_lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}$::env(ADDITIONAL_SLOW_LIBS)] \
+  fast_013 [list $flow_lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}$::env(ADDITIONAL_FAST_LIBS)]]
+define_corners {*}[dict keys $corner_libs]
+dict for {corner files} $corner_libs {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+
+read_db $::env(BHD_RELEASE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $::env(BHD_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract and scale the parasitics for each corner as sign-off does
+define_process_corner -ext_model_index 0 X
+set spef_dir [file dirname $::env(BHD_ECO_DB)]
+proc read_corner_spefs {name} {
+  foreach corner {slow_014 slow_013 fast_014 fast_013} {
+    read_spef -corner $corner [file join $::spef_dir ${name}_[string range $corner 0 3].spef]
+  }
+}
+proc read_corner_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal [file join $::spef_dir $name.spef]
+  write_spef $nominal
+  set text [read [set channel [open $nominal]]]
+  close $channel
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set channel [open [file join $::spef_dir ${name}_$corner.spef] w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+    close $channel
+  }
+  read_corner_spefs $name
+}
+
+proc corner_slack {corner delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return "none"
+  }
+  set path [lindex $paths 0]
+  return [format "%.3f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+proc report_state {label} {
+  foreach corner {slow_014 fast_014 slow_013 fast_013} {
+    puts "ECO $label $corner setup [corner_slack $corner max]"
+    puts "ECO $label $corner hold [corner_slack $corner min]"
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+read_corner_parasitics eco_in
+report_state start
+
+# Note every instance, to find what the ECO adds, resizes or removes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# Edit the netlist
+# scripts/eco_diff.py writes the edit list from the two syntheses. A new
+# cell is created first, placed from the existing cells that it connects to,
+# and then joined to its nets. A pin on a wide net (a clock, a reset) joins
+# the leaf of that net's tree nearest to it.
+set eco_cells {}
+set eco_anchor [dict create]
+set eco_driver_of [dict create]
+set eco_pending {}
+set eco_old_nets {}
+
+proc eco_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $name"
+  }
+  return $master
+}
+
+proc eco_new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc eco_register {name master q anchors} {
+  if {$master ne "sg13g2_dfrbpq_1"} {
+    error "ECO: register $name is $master, which has no scan twin here"
+  }
+  set inst [odb::dbInst_create $::block [eco_master sg13g2_sdfrbpq_1] $name]
+  [$inst findITerm Q] connect [eco_new_net $q]
+  lappend ::eco_cells $inst
+  dict set ::eco_anchor $name $anchors
+  dict set ::eco_driver_of $q $name
+}
+
+proc eco_cell {name master pin out anchors} {
+  set inst [odb::dbInst_create $::block [eco_master $master] $name]
+  [$inst findITerm $pin] connect [eco_new_net $out]
+  lappend ::eco_cells $inst
+  dict set ::eco_anchor $name $anchors
+  dict set ::eco_driver_of $out $name
+}
+
+proc eco_endpoint {inst pin net} {
+  set name [dict get $::eco_driver_of $net]
+  dict lappend ::eco_anchor $name $inst
+}
+
+proc eco_connect {name pin spec} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: $name has no pin $pin"
+  }
+  lappend ::eco_pending [list $iterm $spec]
+}
+
+proc eco_move {name pin spec} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: endpoint $name is not in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_old_nets $old
+  }
+  $iterm disconnect
+  lappend ::eco_pending [list $iterm $spec]
+}
+
+# An output port moves at the input of its output buffer
+proc eco_move_port {port spec} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "ECO: no port $port"
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "ECO: port $port has no output buffer"
+  }
+  eco_move [$driver getName] A $spec
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# The leaf nets below a driver, through buffers, with the loads that they reach
+proc eco_tree_leaves {net} {
+  set leaves {}
+  set work [list $net]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend work $out
+        }
+      } else {
+        lappend sinks $inst
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+# A clock net keeps the Liberty fanout limit of 8, which repair leaves alone
+# on clock nets, so a clock pin joins only a leaf with room.
+proc eco_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc eco_nearest_leaf {net inst {room 0}} {
+  lassign [eco_center $inst] x y
+  set best ""
+  set best_distance ""
+  foreach leaf [eco_tree_leaves $net] {
+    lassign $leaf candidate sinks
+    if {$room && [eco_loads $candidate] >= 8} continue
+    foreach sink $sinks {
+      lassign [eco_center $sink] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: [$net getName] reaches no load[expr {$room ? " with room" : ""}]"
+  }
+  return $best
+}
+
+# The net at the top of a buffer tree
+proc eco_tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc eco_resolve {iterm spec} {
+  set kind [lindex $spec 0]
+  set inst [$iterm getInst]
+  switch $kind {
+    new {
+      set net [$::block findNet [lindex $spec 1]]
+      if {$net eq "NULL"} {
+        error "ECO: no new net [lindex $spec 1]"
+      }
+      return $net
+    }
+    port {
+      set bterm [$::block findBTerm [lindex $spec 1]]
+      if {$bterm eq "NULL"} {
+        error "ECO: no port [lindex $spec 1]"
+      }
+      return [eco_nearest_leaf [$bterm getNet] $inst]
+    }
+    old {
+      lassign $spec kind name pin wide
+      set driver [$::block findInst $name]
+      if {$driver eq "NULL"} {
+        error "ECO: driver $name of the old synthesis is not in the database"
+      }
+      set net [[$driver findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "ECO: $name/$pin drives no net"
+      }
+      if {$wide} {
+        return [eco_nearest_leaf $net $inst [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]]
+      }
+      return $net
+    }
+    const {
+      set value [lindex $spec 1]
+      set tie_name "eco12_tie_[incr ::eco_ties]"
+      set tie [odb::dbInst_create $::block [eco_master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] $tie_name]
+      lassign [eco_center $inst] x y
+      $tie setLocation [expr {int($x)}] [expr {int($y)}]
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $::block ${tie_name}_net]
+      [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+      lappend ::eco_cells $tie
+      return $net
+    }
+  }
+  error "ECO: unknown net kind $kind"
+}
+set eco_ties 0
+
+source $::env(BHD_ECO_EDITS)
+puts "ECO edit: [llength $eco_cells] cells created, [llength $eco_old_nets] endpoints moved"
+
+# Place the new cells where their connections pull them
+# Each new cell starts at the centre of the existing cells that it connects
+# to, and cells that connect only to new cells follow their neighbours.
+set neighbours [dict create]
+set is_new [dict create]
+foreach inst $eco_cells {
+  dict set is_new [$inst getName] 1
+}
+foreach item $eco_pending {
+  lassign $item iterm spec
+  set to [[$iterm getInst] getName]
+  if {[lindex $spec 0] eq "new" && [dict exists $is_new $to]} {
+    set from [dict get $eco_driver_of [lindex $spec 1]]
+    dict lappend neighbours $from $to
+    dict lappend neighbours $to $from
+  }
+}
+set fixed_x [dict create]
+set fixed_y [dict create]
+set all_x 0.0
+set all_y 0.0
+set all_count 0
+foreach inst $eco_cells {
+  set name [$inst getName]
+  if {![dict exists $eco_anchor $name]} continue
+  set xs {}
+  set ys {}
+  foreach anchor [dict get $eco_anchor $name] {
+    set other [$block findInst $anchor]
+    if {$other eq "NULL"} continue
+    lassign [eco_center $other] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs]} {
+    dict set fixed_x $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    dict set fixed_y $name [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set all_x [expr {$all_x + [dict get $fixed_x $name]}]
+    set all_y [expr {$all_y + [dict get $fixed_y $name]}]
+    incr all_count
+  }
+}
+if {!$all_count} {
+  error "ECO: no new cell connects to an existing cell"
+}
+
+# A new register starts among the registers of its own clock branch
+set clock_weight [dict create]
+foreach item $eco_pending {
+  lassign $item iterm spec
+  if {[[$iterm getMTerm] getName] ne "CLK" || [lindex $spec 0] ne "old"} continue
+  set name [[$iterm getInst] getName]
+  set root [[[$block findInst [lindex $spec 1]] findITerm [lindex $spec 2]] getNet]
+  set xs {}
+  set ys {}
+  foreach leaf [eco_tree_leaves $root] {
+    foreach sink [lindex $leaf 1] {
+      lassign [eco_center $sink] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  dict set fixed_x $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  dict set fixed_y $name [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  dict set clock_weight $name 6
+}
+
+set position_x [dict create]
+set position_y [dict create]
+foreach inst $eco_cells {
+  set name [$inst getName]
+  dict set position_x $name [expr {$all_x / $all_count}]
+  dict set position_y $name [expr {$all_y / $all_count}]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $eco_cells {
+    set name [$inst getName]
+    set xs {}
+    set ys {}
+    if {[dict exists $fixed_x $name]} {
+      set weight [expr {[dict exists $clock_weight $name] ? [dict get $clock_weight $name] : 2}]
+      lappend xs {*}[lrepeat $weight [dict get $fixed_x $name]]
+      lappend ys {*}[lrepeat $weight [dict get $fixed_y $name]]
+    }
+    if {[dict exists $neighbours $name]} {
+      foreach other [dict get $neighbours $name] {
+        lappend xs [dict get $position_x $other]
+        lappend ys [dict get $position_y $other]
+      }
+    }
+    if {[llength $xs]} {
+      dict set position_x $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      dict set position_y $name [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+  }
+}
+foreach inst $eco_cells {
+  set name [$inst getName]
+  $inst setLocation [expr {int([dict get $position_x $name])}] [expr {int([dict get $position_y $name])}]
+  $inst setPlacementStatus PLACED
+}
+
+# Join every pending pin to its net
+foreach item $eco_pending {
+  lassign $item iterm spec
+  $iterm connect [eco_resolve $iterm $spec]
+}
+
+# Remove what no longer drives anything
+# Only cells behind a moved endpoint are candidates, so that spare outputs
+# elsewhere are left alone.
+set removed {}
+set work $eco_old_nets
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {[catch {$net getName}]} continue
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  set loaded 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set loaded 1
+    }
+  }
+  if {$loaded || $driver eq ""} continue
+  set master [$driver getMaster]
+  if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]]
+      || [string match sg13g2_dl* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} continue
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && ![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
+          set busy 1
+        }
+      }
+    }
+  }
+  if {$busy} continue
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed [$driver getName]
+  foreach diode $diodes {
+    lappend removed [$diode getName]
+    odb::dbInst_destroy $diode
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend work {*}$inputs
+}
+puts "ECO edit: [llength $removed] cells removed"
+
+
+# Trace the scan chains
+# A chain runs from scan_in through buffers and delay cells to a scan
+# flip-flop's SCD or a lockup latch's D, and on from each Q, to scan_out.
+proc scan_is_pass {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+proc scan_next {net} {
+  set found {}
+  set work [list $net]
+  set seen [dict create]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] && $pin eq "SCD"} {
+        lappend found [list flop $inst $net]
+      } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        lappend found [list lockup $inst $net]
+      } elseif {[scan_is_pass $inst]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend work $out
+        }
+      }
+    }
+  }
+  return $found
+}
+proc scan_trace {} {
+  set chains {}
+  for {set i 0} {$i < 8} {incr i} {
+    set net [[$::block findBTerm "scan_in\[$i\]"] getNet]
+    set chain {}
+    while {1} {
+      set next [scan_next $net]
+      if {[llength $next] != 1} {
+        error "scan: chain $i has [llength $next] successors after [$net getName]"
+      }
+      lassign [lindex $next 0] kind object feed
+      if {$kind eq "port"} {
+        if {[$object getName] ne "scan_out\[$i\]"} {
+          error "scan: chain $i ends at [$object getName]"
+        }
+        break
+      }
+      lappend chain [list $kind $object $feed]
+      set net [[$object findITerm Q] getNet]
+      if {[llength $chain] > 2000} {
+        error "scan: chain $i does not end"
+      }
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Trace a clock pin back to the clock gate or port whose branch it is on
+proc scan_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName] [expr {$inverted ? "fall" : "rise"}]"
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "scan: clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return "[$driver getName] [expr {$inverted ? "fall" : "rise"}]"
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master match kind]} {
+      if {$kind eq "inv"} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan: clock net [$net getName] is driven by $master"
+    }
+  }
+}
+
+proc scan_distance {a b} {
+  lassign [eco_center $a] ax ay
+  lassign [eco_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Put a lockup latch, transparent while the launching clock is low, in front of a pin
+set lockups 0
+proc scan_lockup {launch feed near} {
+  incr ::lockups
+  set name "scan_lockup_eco12_$::lockups"
+  set latch [odb::dbInst_create $::block [eco_master sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $::block [eco_master sg13g2_tiehi] ${name}_tie]
+  lassign [eco_center $near] x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend ::eco_cells $inst
+  }
+  set high [odb::dbNet_create $::block ${name}_high]
+  set latched [odb::dbNet_create $::block ${name}_q]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm GATE_N] connect [eco_nearest_leaf [eco_tree_root [[$launch findITerm CLK] getNet]] $latch 1]
+  [$latch findITerm D] connect $feed
+  [$latch findITerm Q] connect $latched
+  return $latched
+}
+
+# Stitch the new registers into the chains
+# Shorter chains take more of them, so that the chains stay within one flip-flop
+# of each other. Each chain takes its share at the link, between two
+# flip-flops of one clock branch, nearest the new registers of that branch,
+# so that no lockup latch is needed; a lockup latch goes wherever the branch
+# still changes.
+set chains [scan_trace]
+set lengths {}
+foreach chain $chains {
+  set count 0
+  foreach item $chain {
+    if {[lindex $item 0] eq "flop"} {
+      incr count
+    }
+  }
+  lappend lengths $count
+}
+puts "ECO scan before: flip-flops per chain $lengths"
+set new_registers {}
+foreach inst $eco_cells {
+  if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    lappend new_registers $inst
+    [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+  }
+}
+set quota [lrepeat 8 0]
+set shares $lengths
+foreach inst $new_registers {
+  set shortest 0
+  for {set i 1} {$i < 8} {incr i} {
+    if {[lindex $shares $i] < [lindex $shares $shortest]} {
+      set shortest $i
+    }
+  }
+  lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+  lset quota $shortest [expr {[lindex $quota $shortest] + 1}]
+}
+set groups [dict create]
+foreach inst $new_registers {
+  dict lappend groups [scan_branch $inst] $inst
+}
+set order [lsort -command {apply {{a b} {expr {[llength [dict get $::groups $a]] - [llength [dict get $::groups $b]]}}}} [dict keys $groups]]
+set inserted [dict create]
+foreach branch $order {
+  set waiting [dict get $groups $branch]
+  while {[llength $waiting]} {
+    # Find the best link of any chain with room, for the first waiting register
+    set anchor [lindex $waiting 0]
+    set best ""
+    for {set i 0} {$i < 8} {incr i} {
+      if {![lindex $quota $i]} continue
+      set chain [lindex $chains $i]
+      for {set k 0} {$k < [llength $chain] - 1} {incr k} {
+        lassign [lindex $chain $k] kind_a a
+        lassign [lindex $chain [expr {$k + 1}]] kind_b b
+        if {$kind_a ne "flop" || $kind_b ne "flop"} continue
+        if {[dict exists $inserted "$i $k"]} continue
+        set cost [expr {[scan_distance $a $anchor] + [scan_distance $anchor $b] - [scan_distance $a $b]}]
+        if {[scan_branch $a] ne $branch} {
+          set cost [expr {$cost + 200.0 * $::dbu}]
+        }
+        if {[scan_branch $b] ne $branch} {
+          set cost [expr {$cost + 200.0 * $::dbu}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $i $k]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no chain has room for [$anchor getName]"
+    }
+    lassign $best cost i k
+    set take [expr {min([lindex $quota $i], [llength $waiting])}]
+    lset quota $i [expr {[lindex $quota $i] - $take}]
+    dict set inserted "$i $k" 1
+
+    # Take the nearest waiting registers, in order from the link's start
+    set chain [lindex $chains $i]
+    lassign [lindex $chain $k] kind a
+    lassign [lindex $chain [expr {$k + 1}]] kind b feed
+    set run {}
+    set from $a
+    for {set n 0} {$n < $take} {incr n} {
+      set nearest ""
+      foreach inst $waiting {
+        set distance [scan_distance $from $inst]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $inst]
+        }
+      }
+      set inst [lindex $nearest 1]
+      lappend run $inst
+      set waiting [lsearch -all -inline -not -exact $waiting $inst]
+      set from $inst
+    }
+
+    # Stitch A, the run, then B
+    set scan_enable [[$a findITerm SCE] getNet]
+    set previous $a
+    set link $feed
+    foreach inst $run {
+      [$inst findITerm SCE] connect $scan_enable
+      set data [$inst findITerm SCD]
+      $data disconnect
+      if {[scan_branch $previous] ne [scan_branch $inst]} {
+        set link [scan_lockup $previous $link $previous]
+      }
+      $data connect $link
+      set link [[$inst findITerm Q] getNet]
+      set previous $inst
+      puts "ECO scan: [$inst getName] into chain $i after [$a getName]"
+    }
+    set data [$b findITerm SCD]
+    $data disconnect
+    if {[scan_branch $previous] ne [scan_branch $b]} {
+      set link [scan_lockup $previous $link $previous]
+    }
+    $data connect $link
+  }
+}
+if {[tcl::mathop::+ {*}$quota]} {
+  error "scan: [tcl::mathop::+ {*}$quota] new registers are not stitched"
+}
+set chains [scan_trace]
+set lengths {}
+foreach chain $chains {
+  set count 0
+  foreach item $chain {
+    if {[lindex $item 0] eq "flop"} {
+      incr count
+    }
+  }
+  lappend lengths $count
+}
+puts "ECO scan after: flip-flops per chain $lengths, $lockups lockup latches added"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 0.01 * $shortest} {
+  error "scan: chains of $shortest to $longest flip-flops differ by more than 1%"
+}
+
+if {[info exists ::env(BHD_ECO_STOP)] && $::env(BHD_ECO_STOP) eq "edit"} {
+  write_db $::env(BHD_ECO_DB)
+  exit 0
+}
+
+# Legalize the new cells with every other cell locked
+proc legalize_changed {} {
+  set changed {}
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}
+legalize_changed
+global_route -end_incremental
+
+# Repair on the extracted wires of 1.1, and estimates for the new nets
+# The database carries no global routes that the resizer can read, so the
+# new nets are estimated from placement and every other net keeps its
+# extracted parasitics.
+estimate_parasitics -placement
+read_corner_spefs eco_in
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+
+# Repair hold with a delay cell at each failing endpoint, as release 1.1 did
+# The macro pins hold for 0.3 to 0.8 ns and their setup paths have several ns
+# to spare; a flip-flop endpoint gets the cell only with 1 ns of setup slack.
+set hold_margin 0.05
+for {set round 1} {$round <= 4} {incr round} {
+  set fixed 0
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1] { $end pin }]
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set setup [get_property $pin slack_max]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && (![string is double -strict $setup] || $setup < 1.0)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "hold_eco12_${round}_$fixed"
+    incr fixed
+  }
+  puts "ECO hold round $round: $fixed delay cells"
+  if {!$fixed} break
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_state repaired
+
+# Legalize what repair added or resized
+global_route -start_incremental
+set changed [legalize_changed]
+global_route -end_incremental
+set gone 0
+dict for {name master} $before {
+  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
+    incr gone
+  }
+}
+puts "ECO cells: [llength $changed] added or resized, $gone removed"
+
+# Route every signal net again on its guides
+# The router rejects some of its own wires of 1.1 at macro and edge pins when
+# it reads them back from the database (DRT-1010 on eight nets in the first
+# trial), as it did at 1.1, so no old wire is kept. The global routes of
+# untouched nets are those of 1.1.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO nets: $rerouted wires taken up"
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_function_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+# Fill the rows again and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(BHD_ECO_DB)
+
+# Write the chain order
+set report [open $::env(BHD_CHAIN_ORDER) w]
+puts $report "# Scan chains of [$block getName] after the release 1.2 ECO, traced by flow/eco_function.tcl"
+puts $report "# Each chain runs from scan_in to scan_out. A line gives the position, the kind"
+puts $report "# (flop, flop_fall for a falling-edge flip-flop, lockup), the instance and its"
+puts $report "# centre in um. Shift cycles are the flip-flops less the falling-edge ones."
+set i 0
+foreach chain [scan_trace] {
+  set lines {}
+  set position 0
+  set flops 0
+  set latches 0
+  set falling 0
+  foreach item $chain {
+    lassign $item kind inst
+    lassign [eco_center $inst] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    if {$kind eq "lockup"} {
+      incr latches
+      lappend lines [format "  %4d lockup    %s %.2f %.2f" $position [$inst getName] $x $y]
+      continue
+    }
+    if {[lindex [scan_branch $inst] 1] eq "fall"} {
+      set kind flop_fall
+      incr falling
+    }
+    lappend lines [format "  %4d %-9s %s %.2f %.2f" $position $kind [$inst getName] $x $y]
+    incr flops
+    incr position
+  }
+  puts $report [format "chain %d scan_in\[%d\] scan_out\[%d\] flops %d lockups %d shift_cycles %d" \
+    $i $i $i $flops $latches [expr {$flops - $falling}]]
+  puts $report [join $lines "\n"]
+  incr i
+}
+close $report
+
+# Report with the new wires, and stop on what sign-off would fail
+read_corner_parasitics eco_out
+report_state end
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "ECO end: %d slew and %d capacitance misses, setup %.3f ns, hold %.3f ns" \
+  $slew_misses $cap_misses $setup_slack $hold_slack]
+if {$slew_misses || $cap_misses || $setup_slack < 0 || $hold_slack < 0} {
+  error "ECO leaves setup, hold, slew or capacitance misses"
+}

@@ -1,0 +1,93 @@
+# Agate-BHD release 1.2 rules, included by the Makefile
+
+# Release 1.2 is a functional ECO on the final database of release 1.1. The
+# RTL and testbench change is eco/r12_rtl.patch and eco/r12_bench.patch, which
+# are applied to a copy in R12_SRC. rtl/, tb/ and tests/ of the checkout are
+# never changed.
+R12_SRC     := build/r12/src
+R12_STAGING := build/r12/staging
+R12_FLOW    := build/r12/flow
+R12_ECO     := build/r12/eco
+R12_SYNTH   := $(R12_FLOW)/orfs/results/ihp-sg13g2/bhd/base
+BHD_R12     := $(BHD_ORFS)/results/ihp-sg13g2/bhd/r12
+R12_PATCHES := eco/r12_rtl.patch eco/r12_bench.patch
+R12_RTL      = $(addprefix $(R12_SRC)/,$(BHD_RTL))
+R12_LIBS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+.PHONY: eco-copy eco-synth eco-diff eco-function eco-timing-before eco-timing-after
+
+# Patch a copy of the sources
+# The copy is rebuilt in a staging folder and synchronized by content, so
+# that the flow sees a change only when a patch or a source changes.
+# design.json's paths count from the project's root, so the copy's paths
+# are given their folder.
+eco-copy:
+	rm -rf $(R12_STAGING) && mkdir -p $(R12_STAGING) $(R12_SRC)
+	cp -r rtl tb tests design.json $(R12_STAGING)/
+	for patch in $(R12_PATCHES); do \
+	  echo "eco-copy: applying $$patch"; \
+	  patch -d $(R12_STAGING) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(BHD_PYTHON) scripts/eco_design.py --design $(R12_STAGING)/design.json --prefix $(R12_SRC)
+	rsync -rc --delete $(R12_STAGING)/ $(R12_SRC)/
+	@echo "eco-copy: patched sources in $(R12_SRC)"
+
+# Synthesize the patched RTL with the project's settings
+eco-synth: eco-copy
+	$(MAKE) --no-print-directory synth BHD_WORK=$(R12_FLOW) BHD_RTL="$(R12_RTL)"
+
+# Find the changed logic and write the edit list
+# Both syntheses are also taken to Yosys's internal gates, where the
+# structure still follows the RTL, to find the endpoints whose logic changed.
+eco-diff: eco-synth synth
+	mkdir -p $(R12_ECO)
+	ECO_LIB="$(word 1,$(R12_LIBS))" ECO_MACRO_LIBS="$(wordlist 2,4,$(R12_LIBS))" \
+	  ECO_RTLIL=$(BHD_RESULTS)/1_1_yosys_canonicalize.rtlil ECO_OUT=$(R12_ECO)/generic_old.v \
+	  yosys -q -c flow/eco_generic.tcl
+	ECO_LIB="$(word 1,$(R12_LIBS))" ECO_MACRO_LIBS="$(wordlist 2,4,$(R12_LIBS))" \
+	  ECO_RTLIL=$(R12_SYNTH)/1_1_yosys_canonicalize.rtlil ECO_OUT=$(R12_ECO)/generic_new.v \
+	  yosys -q -c flow/eco_generic.tcl
+	$(BHD_PYTHON) scripts/eco_diff.py --generic-old $(R12_ECO)/generic_old.v --generic-new $(R12_ECO)/generic_new.v \
+	  --old $(BHD_RESULTS)/1_2_yosys.v --new $(R12_SYNTH)/1_2_yosys.v --liberty $(R12_LIBS) \
+	  --tcl $(R12_ECO)/edit.tcl --netlist $(R12_ECO)/bhd_r12_synth.v --summary $(R12_ECO)/summary.json
+
+# Time every mode's own constraints at both corners and both Liberty
+# revisions, and fail on any negative endpoint
+ECO_TIMING = for revision in 0.1.3 0.1.4; do \
+	  echo "eco timing $(1): Liberty $$revision"; \
+	  $(REPORTS_PYTHON) scripts/timing_modes.py --db $(2)/6_final.odb --spef-slow $(2)/eco_out_slow.spef \
+	    --spef-fast $(2)/eco_out_fast.spef --work build/reports/eco12_$(1)/$$revision --jobs 8 --fail-negative \
+	    || exit 1; \
+	done
+
+eco-timing-before: eco-liberty
+	$(call ECO_TIMING,before,$(BHD_R11))
+
+eco-timing-after:
+	$(call ECO_TIMING,after,$(BHD_R12))
+
+# Release 1.2: the logic ECO on the release 1.1 database, finished as the
+# flow variant r12
+eco-function: eco-liberty eco-diff eco-timing-before
+	$(MAKE) --no-print-directory $(BHD_R12)/6_final.gds
+	$(MAKE) --no-print-directory eco-timing-after
+
+$(BHD_R12)/6_final.gds: $(BHD_R11)/6_final.gds $(BHD_ORFS)/inputs/eco_function.stamp $(R12_ECO)/edit.tcl
+	mkdir -p $(BHD_R12)
+	$(ORFS) FLOW_VARIANT=r12 run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=eco_function \
+	  BHD_RELEASE_DB=$(BHD_R11)/6_final.odb BHD_ECO_DB=$(BHD_R12)/5_route.odb BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR) \
+	  BHD_ECO_EDITS=$(CURDIR)/$(R12_ECO)/edit.tcl BHD_CHAIN_ORDER=$(BHD_R12)/scan_chains.txt
+	cp $(BHD_R11)/6_final.sdc $(BHD_R12)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=r12 do-finish
+	$(ORFS) FLOW_VARIANT=r12 do-gds
+
+# Counter saturation and the clearing cycle, on the patched register unit
+# alone, because no bench run can send 65,536 reports
+.PHONY: regs-count
+regs-count: eco-copy
+	iverilog -g2012 -o build/r12/regs_tb.vvp $(R12_SRC)/tb/bhd_regs_tb.sv $(R12_SRC)/rtl/bhd_regs.sv
+	vvp -n build/r12/regs_tb.vvp > build/r12/regs_tb.log 2>&1 || { tail -20 build/r12/regs_tb.log; exit 1; }
+	tail -3 build/r12/regs_tb.log
+	grep -q "^BENCH PASS" build/r12/regs_tb.log && ! grep -q "BENCH FAIL\|ERROR" build/r12/regs_tb.log
