@@ -31,7 +31,7 @@ bist-netlist:
 # RESET_X_HOLD leaves one reset port at X.
 reset-x:
 	$(CHECKS_PYTHON) scripts/reset_x.py --netlist $(NETLIST) --work $(CHECKS_WORK)/reset_x \
-	  $(if $(RESET_X_HOLD),--hold-x $(RESET_X_HOLD))
+	  $(if $(RESET_X_HOLD),--hold-x $(RESET_X_HOLD)) $(if $(RESET_X_DESIGN),--design $(RESET_X_DESIGN))
 
 # Standard-cell power in unsearched dwells against full load, at most 15%.
 # POWER_DB takes the netlist from a database and its parasitics from placement

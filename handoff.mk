@@ -1,6 +1,6 @@
 # Agate-BHD hand-off views, included by the Makefile
 
-FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/r11
+FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/r12
 FINAL_DB      ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
@@ -68,15 +68,34 @@ $(HANDOFF_CELL_STAMP): handoff-cell-folder
 
 # The Makefile sets the final paths after this file is read, so they are
 # passed down to a second make that sees them in its prerequisites too.
-# The views of release 1.1 carry the kit's standard-cell Liberty, revision
-# 0.1.4, which the chip is timed with. HANDOFF_LIB_DIR set to the platform's
-# folder gives models of revision 0.1.3, as release 1.0 had.
-HANDOFF_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The views of release 1.2 come at both standard-cell revisions: HANDOFF_DIR
+# with the kit's Liberty 0.1.4, which the chip is timed with, and
+# HANDOFF_DIR_LIB013 with the platform's 0.1.3. handoff-1.1 and handoff-1.0
+# build the views of those releases as they were handed off.
+HANDOFF_LIB_DIR    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+HANDOFF_LIB013_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_DIR_LIB013 ?= build/handoff_lib013
+RESULTS_ROOT       := build/flow/orfs/results/ihp-sg13g2/bhd
 
-handoff:
+.PHONY: handoff-release handoff-1.1 handoff-1.0
+
+handoff-release:
 	$(MAKE) --no-print-directory handoff-views STDCELL_LIB_DIR=$(HANDOFF_LIB_DIR) \
 	  FINAL_RESULTS=$(FINAL_RESULTS) FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory handoff-readback STDCELL_LIB_DIR=$(HANDOFF_LIB_DIR)
+
+handoff:
+	$(MAKE) --no-print-directory handoff-release
+	$(MAKE) --no-print-directory handoff-release HANDOFF_DIR=$(HANDOFF_DIR_LIB013) \
+	  HANDOFF_WORK=$(HANDOFF_WORK)_lib013 HANDOFF_LIB_DIR=$(HANDOFF_LIB013_DIR)
+
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff-release FINAL_RESULTS=$(RESULTS_ROOT)/r11 HANDOFF_DIR=build/handoff-1.1 \
+	  HANDOFF_WORK=build/handoff_work-1.1 HANDOFF_LIB_DIR=$(HANDOFF_LIB_DIR)
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-release FINAL_RESULTS=$(RESULTS_ROOT)/eco HANDOFF_DIR=build/handoff-1.0 \
+	  HANDOFF_WORK=build/handoff_work-1.0 HANDOFF_LIB_DIR=$(HANDOFF_LIB013_DIR)
 
 handoff-views: $(HANDOFF_VIEWS)
 

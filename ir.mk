@@ -1,10 +1,10 @@
 # Agate-BHD static IR drop in the test modes, included by the Makefile
 
-FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/r11
+FINAL_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/bhd/r12
 FINAL_DB      ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
-FINAL_CHAINS  ?= build/flow/orfs/results/ihp-sg13g2/bhd/base/scan_chains.txt
-SPEF_SLOW     ?= build/signoff/bhd-r11/parasitics/slow_1p08V_125C.spef
+FINAL_CHAINS  ?= $(FINAL_RESULTS)/scan_chains.txt
+SPEF_SLOW     ?= build/signoff/bhd-r12/parasitics/slow_1p08V_125C.spef
 IR_REPORTS    ?= build/reports/ir
 
 .PHONY: ir-reports

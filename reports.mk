@@ -1,7 +1,7 @@
 # Agate-BHD reports, included by the Makefile
 
 REPORTS_PYTHON ?= $(or $(PYTHON),python3)
-FINAL_RESULTS  ?= build/flow/orfs/results/ihp-sg13g2/bhd/r11
+FINAL_RESULTS  ?= build/flow/orfs/results/ihp-sg13g2/bhd/r12
 FINAL_DB       ?= $(FINAL_RESULTS)/6_final.odb
 
 # Timing by mode
@@ -14,8 +14,8 @@ FINAL_DB       ?= $(FINAL_RESULTS)/6_final.odb
 # TIMING_EXCERPT names a folder for the short excerpt of the run. The cell
 # Liberty is the one in STDCELL_LIB_DIR (checks.mk), for this target and
 # read-paths alike.
-SPEF_SLOW      ?= build/signoff/bhd-r11/parasitics/slow_1p08V_125C.spef
-SPEF_FAST      ?= build/signoff/bhd-r11/parasitics/fast_1p32V_m40C.spef
+SPEF_SLOW      ?= build/signoff/bhd-r12/parasitics/slow_1p08V_125C.spef
+SPEF_FAST      ?= build/signoff/bhd-r12/parasitics/fast_1p32V_m40C.spef
 TIMING_WORK    ?= build/reports/timing
 TIMING_JOBS    ?= 4
 TIMING_MODES   ?=

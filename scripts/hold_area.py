@@ -20,7 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default=str(RESULTS / "6_final.odb"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/hold_area"))
-    parser.add_argument("--pattern", default=r"^(hold([0-9]+|_eco_[0-9]+_[0-9]+|_eco11_[0-9]+_[0-9]+)|port_delay_[0-9]+_\S+)$",
+    parser.add_argument("--pattern", default=r"^(hold([0-9]+|_eco_[0-9]+_[0-9]+|_eco11_[0-9]+_[0-9]+|_eco12_[0-9]+_[0-9]+)|port_delay_[0-9]+_\S+)$",
                         help="names of the instances that hold repair and the ECO stages added")
     args = parser.parse_args()
 

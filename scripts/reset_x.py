@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--netlist", default=str(SYNTH_NETLIST))
     parser.add_argument("--work", default=str(ROOT / "build/checks/reset_x"))
     parser.add_argument("--hold-x", choices=RESETS, help="leave this reset port at X")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description whose RTL is simulated")
     args = parser.parse_args()
 
     check = Check("reset-x")
@@ -83,7 +84,9 @@ def main():
         check.step(f"{args.hold_x} is held at X instead of being asserted")
 
     # RTL
-    files = [str(ROOT / name) for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    design = check.need_file(pathlib.Path(args.design).absolute(), "design description")
+    files = [str(ROOT / name) for name in json.loads(design.read_text())["files"]]
+    check.step(f"RTL of {design}")
     rtl_gates = rtl_clock_gates(check, work, files)
     if not rtl_gates:
         check.fail("no clock gate found in the RTL")

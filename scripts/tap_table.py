@@ -191,10 +191,14 @@ def expected_items(table):
     return items
 
 
+DESIGN = ROOT / "design.json"
+
+
 def bench(check, table, header, work):
     """Compile the bench on the RTL and judge its report."""
     check.need_tools("iverilog", "vvp")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(check.need_file(DESIGN, "design description").read_text())
+    check.step(f"RTL of {DESIGN}")
     cells = kit(check) / "sg13g2_stdcell/verilog"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "tap_table_tb", "-I", header.parent, "-o", work / "sim.vvp",
                ROOT / "tb/tap_table_tb.sv", *[ROOT / name for name in design["files"]],
@@ -234,7 +238,10 @@ def main():
     parser.add_argument("--doc", default=str(ROOT / "doc/interface.rst"))
     parser.add_argument("--out", required=True, help="header for the bench")
     parser.add_argument("--bench", metavar="WORK", help="then run tb/tap_table_tb.sv on the RTL in this folder")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description whose RTL is run")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = pathlib.Path(args.design).absolute()
 
     check = Check("tap-table")
     document = check.need_file(pathlib.Path(args.doc), "document")

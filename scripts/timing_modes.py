@@ -403,6 +403,7 @@ def main():
     parser.add_argument("--parse-only", action="store_true", help="parse the reports already in --work")
     parser.add_argument("--excerpt", help="folder for the committed excerpt")
     parser.add_argument("--label", default="", help="what the database is, for the excerpt's first line")
+    parser.add_argument("--fail-negative", action="store_true", help="fail on any negative setup or hold slack")
     args = parser.parse_args()
 
     check = Check("timing-reports")
@@ -472,8 +473,12 @@ def main():
         for check_name in CHECKS:
             figures = session["summary"][check_name]
             if figures["wns"] < 0:
-                check.step(f"NEGATIVE SLACK: {mode} {corner} {check_name} WNS {figures['wns']:.3f} ns, "
+                message = (f"NEGATIVE SLACK: {mode} {corner} {check_name} WNS {figures['wns']:.3f} ns, "
                            f"TNS {figures['tns']:.3f} ns, violating endpoints {figures['violators']}")
+                if args.fail_negative:
+                    check.problem(message)
+                else:
+                    check.step(message)
         for name, item in session["electrical"].items():
             if item["violators"]:
                 check.step(f"LIMIT EXCEEDED: {mode} {corner} {name}, violating pins {item['violators']}, "
