@@ -41,6 +41,8 @@ eco-synth: eco-copy
 # Find the changed logic and write the edit list
 # Both syntheses are also taken to Yosys's internal gates, where the
 # structure still follows the RTL, to find the endpoints whose logic changed.
+# The results are replaced only when their content changes, so that the
+# stage reruns only then.
 eco-diff: eco-synth synth
 	mkdir -p $(R12_ECO)
 	ECO_LIB="$(word 1,$(R12_LIBS))" ECO_MACRO_LIBS="$(wordlist 2,4,$(R12_LIBS))" \
@@ -49,9 +51,13 @@ eco-diff: eco-synth synth
 	ECO_LIB="$(word 1,$(R12_LIBS))" ECO_MACRO_LIBS="$(wordlist 2,4,$(R12_LIBS))" \
 	  ECO_RTLIL=$(R12_SYNTH)/1_1_yosys_canonicalize.rtlil ECO_OUT=$(R12_ECO)/generic_new.v \
 	  yosys -q -c flow/eco_generic.tcl
+	mkdir -p $(R12_ECO)/new
 	$(BHD_PYTHON) scripts/eco_diff.py --generic-old $(R12_ECO)/generic_old.v --generic-new $(R12_ECO)/generic_new.v \
 	  --old $(BHD_RESULTS)/1_2_yosys.v --new $(R12_SYNTH)/1_2_yosys.v --liberty $(R12_LIBS) \
-	  --tcl $(R12_ECO)/edit.tcl --netlist $(R12_ECO)/bhd_r12_synth.v --summary $(R12_ECO)/summary.json
+	  --tcl $(R12_ECO)/new/edit.tcl --netlist $(R12_ECO)/new/bhd_r12_synth.v --summary $(R12_ECO)/new/summary.json
+	for file in edit.tcl bhd_r12_synth.v summary.json; do \
+	  cmp -s $(R12_ECO)/new/$$file $(R12_ECO)/$$file || cp $(R12_ECO)/new/$$file $(R12_ECO)/$$file; \
+	done
 
 # Time every mode's own constraints at both corners and both Liberty
 # revisions, and fail on any negative endpoint

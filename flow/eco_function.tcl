@@ -73,7 +73,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 
 # Edit the netlist
 # scripts/eco_diff.py writes the edit list from the two syntheses. A new
@@ -85,6 +84,7 @@ set eco_anchor [dict create]
 set eco_driver_of [dict create]
 set eco_pending {}
 set eco_old_nets {}
+set eco_touched [dict create]
 
 proc eco_master {name} {
   set master [$::db findMaster $name]
@@ -147,7 +147,11 @@ proc eco_move {name pin spec} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::eco_old_nets $old
+    foreach other [$old getITerms] {
+      dict set ::eco_touched [[$other getInst] getName] 1
+    }
   }
+  dict set ::eco_touched $name 1
   $iterm disconnect
   lappend ::eco_pending [list $iterm $spec]
 }
@@ -407,9 +411,99 @@ foreach inst $eco_cells {
 }
 
 # Join every pending pin to its net
+# The clock pins of new registers are left for their own leaves below.
+set clock_pins [dict create]
 foreach item $eco_pending {
   lassign $item iterm spec
+  if {[[$iterm getMTerm] getName] eq "CLK" && [lindex $spec 0] eq "old" && [lindex $spec 3]} {
+    set root [[[$block findInst [lindex $spec 1]] findITerm [lindex $spec 2]] getNet]
+    dict lappend clock_pins [$root getName] $iterm
+    continue
+  }
   $iterm connect [eco_resolve $iterm $spec]
+}
+
+# Give the new registers leaves of their own
+# A leaf of the tree holds at most eight sinks (the Liberty fanout limit),
+# and a register hung on a distant leaf with room came 0.5 ns late in the
+# first trial. The new registers of each clock gate are grouped by place, at
+# most eight a group, and each group gets an sg13g2_buf_8 driven from the
+# nearest net of the tree that feeds leaf buffers and has room, so that the
+# new leaves sit at the depth of the old ones.
+set clock_buffers 0
+dict for {root_name pins} $clock_pins {
+  set root [$block findNet $root_name]
+  set parents {}
+  set work [list $root]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set feeds_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        set leaf 1
+        foreach sink [$out getITerms] {
+          if {[$sink isInputSignal] && [string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} {
+            set leaf 0
+          }
+        }
+        if {$leaf} {
+          set feeds_leaf 1
+        } else {
+          lappend work $out
+        }
+      }
+    }
+    if {$feeds_leaf} {
+      lappend parents $net
+    }
+  }
+  set order [lsort -real -index 0 [lmap iterm $pins {list [lindex [eco_center [$iterm getInst]] 0] $iterm}]]
+  set groups [expr {([llength $order] + 7) / 8}]
+  for {set g 0} {$g < $groups} {incr g} {
+    set members [lmap item [lrange $order [expr {$g * [llength $order] / $groups}] [expr {($g + 1) * [llength $order] / $groups - 1}]] {lindex $item 1}]
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $members {
+      lassign [eco_center [$iterm getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    set best ""
+    foreach net $parents {
+      if {[eco_loads $net] >= 8} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [eco_center [$iterm getInst]] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "ECO: no net of the $root_name tree has room for a new leaf"
+    }
+    incr clock_buffers
+    set buffer [odb::dbInst_create $block [eco_master sg13g2_buf_8] "clkbuf_eco12_$clock_buffers"]
+    $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $buffer setPlacementStatus PLACED
+    lappend eco_cells $buffer
+    set leaf [odb::dbNet_create $block "clknet_eco12_$clock_buffers"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $members {
+      $iterm connect $leaf
+    }
+    puts [format "ECO clock: leaf %d of %s with %d registers, from %s at %.0f um" $clock_buffers $root_name \
+      [llength $members] [[lindex $best 1] getName] [expr {[lindex $best 0] / $dbu}]]
+  }
 }
 
 # Remove what no longer drives anything
@@ -708,6 +802,8 @@ foreach branch $order {
       set previous $inst
       puts "ECO scan: [$inst getName] into chain $i after [$a getName]"
     }
+    dict set eco_touched [$a getName] 1
+    dict set eco_touched [$b getName] 1
     set data [$b findITerm SCD]
     $data disconnect
     if {[scan_branch $previous] ne [scan_branch $b]} {
@@ -763,14 +859,54 @@ proc legalize_changed {} {
   return $changed
 }
 legalize_changed
-global_route -end_incremental
 
-# Repair on the extracted wires of 1.1, and estimates for the new nets
-# The database carries no global routes that the resizer can read, so the
-# new nets are estimated from placement and every other net keeps its
-# extracted parasitics.
-estimate_parasitics -placement
-read_corner_spefs eco_in
+# Route every net globally
+# Repair reads the new logic from global routes: placement estimates missed
+# the detours of the crowded register unit, and the first two trials routed
+# 1.6 ns worse than they repaired.
+global_route -congestion_iterations 100 -verbose
+
+# Repair the new logic, with the cells and nets of 1.1 held
+# Cells and nets of 1.1 that the edit did not touch are held, so that the
+# estimates move nothing that sign-off passed at 1.1.
+estimate_parasitics -global_routing
+set held_cells 0
+set held_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![dict exists $eco_touched [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+  set old 1
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $before $name] || [dict exists $eco_touched $name]} {
+      set old 0
+      break
+    }
+  }
+  if {$old} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+
+# Free every cell on a net that the edit joined, so that repair can buffer
+# that net, which moves its old loads too
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr held_cells -1
+    }
+  }
+}
+puts "ECO repair: $held_cells cells and $held_nets nets of 1.1 held"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 
@@ -786,6 +922,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[$pin is_top_level_port]} continue
     set setup [get_property $pin slack_max]
     set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isDoNotTouch]} continue
     if {![[$inst getMaster] isBlock] && (![string is double -strict $setup] || $setup < 1.0)} continue
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
@@ -798,6 +935,12 @@ for {set round 1} {$round <= 4} {incr round} {
   if {!$fixed} break
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 report_state repaired
 
 # Legalize what repair added or resized

@@ -23,8 +23,8 @@ gds = "build/flow/orfs/results/ihp-sg13g2/bhd/r12/6_final.gds"
 start = "build/flow/orfs/results/ihp-sg13g2/bhd/r11/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.report_count_q*", "u_regs.detect_count_q*", "u_regs.report_seen_q*", "u_regs.detect_seen_q*",
-          "u_report.report_toggle*", "u_report.detect_toggle*", "scan_lockup_eco12_*"]
-reason = "release 1.2 adds 36 registers and their lockup latches as new sinks of existing clock leaves; no clock cell of 1.1 changes"
+          "u_report.report_toggle*", "u_report.detect_toggle*", "scan_lockup_eco12_*", "clkbuf_eco12_*"]
+reason = "release 1.2 adds 36 registers on leaves of their own (clkbuf_eco12_*) and lockup latches as new clock sinks; no clock cell of 1.1 changes"
 
 # From the plan of the change: 783 cells from the edit list and two cells for
 # each lockup latch, with room for repair; the 585 cells of the old cones

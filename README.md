@@ -92,28 +92,36 @@ standard-cell Liberty from `STDCELL_LIB_DIR`, by default the flow platform's
 
     bash .ci/run
 
-This runs `make ci`: the model self-check, `signoff run signoff/bhd.toml --only
-lock,design,bench,mutants,coverage`, the flow through global and detailed
-placement with its own checks (unconstrained endpoints, unmatched constraints,
-illegal macros, unconnected supplies), `signoff run --early` on the placed
-database, the floorplan check, the TAP table bench, and `make lockup-proof`
-on its small bad cases, each of which must fail. On a clean clone with an
-empty HOME it took 1,184 s at commit c06d9ed, and 2,627 s at commit 65ae6b9,
-run at the lowest priority beside two sign-off runs.
+This runs `make ci`: the model self-check; `signoff run signoff/bhd.toml
+--only lock,design,bench,mutants,coverage` on the RTL of releases 1.0 and
+1.1; the same with signoff/bhd_r12.toml on the patched copy of release 1.2
+(`make eco-copy` applies eco/r12_rtl.patch and eco/r12_bench.patch to a copy
+of rtl/, tb/ and tests/ under build/r12/src); the counter test of the
+patched register unit (`make regs-count`); the flow through global and
+detailed placement with its own checks (unconstrained endpoints, unmatched
+constraints, illegal macros, unconnected supplies); `signoff run --early` on
+the placed database; the floorplan check; the TAP table bench on the 1.2
+copy, whose interface the document describes; and `make lockup-proof` on its
+small bad cases, each of which must fail. On a clean clone with an empty
+HOME it took 1,572 s at commit 37bffae, at the lowest priority beside a
+run of the ECO stage.
 
-`make signoff` builds release 1.1 from a clean checkout: synthesis,
+`make signoff` builds release 1.2 from a clean checkout: synthesis,
 floorplan, scan, placement, clock tree, routing and the 1.0 ECO stage
-(`make eco`) give the release 1.0 database, and the Liberty ECO
-(`make eco-liberty`) gives 1.1 and its GDS. The two sign-off runs of 1.1 then
-go side by side, each comparing its figures with its own rows of
-runs/signoff.csv, and the project's own checks run on the final netlist and
-database (scan chains, scan shift, netlist MBIST, four-state reset, idle
-power, hold-buffer area, clock report, lockup proof), followed by
-`make port-hold` at both revisions. The target fails if any part fails. It
-took 206 minutes on 8 threads in run 16. `make signoff-1.0` signs off release
-1.0 exactly as released, with its own checks. `make record` and
-`make record-1.0` run the sign-off with `--record` instead, and are used only
-when a change is meant to move the recorded figures.
+(`make eco`) give the release 1.0 database, the Liberty ECO
+(`make eco-liberty`) gives 1.1, and the functional ECO (`make eco-function`)
+gives 1.2 and its GDS. The two sign-off runs of 1.2 then go side by side
+(signoff/bhd_r12.toml at the kit's Liberty 0.1.4 and
+signoff/bhd_r12_lib013.toml at the platform's 0.1.3), each comparing its
+figures with its own rows of runs/signoff.csv, and the project's own checks
+run on the final netlist and database (scan chains, scan shift, netlist
+MBIST, four-state reset, idle power, hold-buffer area, clock report, lockup
+proof), followed by `make port-hold` at both revisions. The target fails if
+any part fails. `make signoff-1.1` and `make signoff-1.0` sign off those
+releases exactly as released, with their own checks. `make record`,
+`make record-1.1` and `make record-1.0` run the sign-off with `--record`
+instead, and are used only when a change is meant to move the recorded
+figures.
 
 The sign-off command `signoff` is the tool that judges the block; the project
 needs it installed, with ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in
