@@ -487,7 +487,14 @@ dict for {root_name pins} $clock_pins {
       }
     }
     if {$best eq ""} {
-      error "ECO: no net of the $root_name tree has room for a new leaf"
+      # A small tree has no such net with room, so each register joins the
+      # nearest leaf that has room
+      foreach iterm $members {
+        set leaf [eco_nearest_leaf $root [$iterm getInst] 1]
+        $iterm connect $leaf
+        puts "ECO clock: [[$iterm getInst] getName] on leaf [$leaf getName] of $root_name"
+      }
+      continue
     }
     incr clock_buffers
     set buffer [odb::dbInst_create $block [eco_master sg13g2_buf_8] "clkbuf_eco12_$clock_buffers"]
@@ -858,12 +865,44 @@ proc legalize_changed {} {
   check_placement -verbose
   return $changed
 }
+
+# Spread the new cells by global placement, with every other cell locked
+# Legalizing them straight from their starting points, where the logic of a
+# counter collapses onto a few spots, left nets of 300 um between
+# neighbouring gates, and the trial of 986e0d8 routed the new counters
+# 2.55 ns short of setup.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -incremental -density 0.70
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 legalize_changed
 
-# Route every net globally
-# Repair reads the new logic from global routes: placement estimates missed
-# the detours of the crowded register unit, and the first two trials routed
-# 1.6 ns worse than they repaired.
+# Take up every signal wire
+# The router rejects some of its own wires of 1.1 at macro and edge pins when
+# it reads them back from the database (DRT-1010 on eight nets in the first
+# trial), as it did at 1.1, so no old wire is kept. The global router then
+# routes every net, which repair also needs: it reads the new logic from
+# global routes, because placement estimates missed the detours of the
+# crowded register unit and the first two trials routed 1.6 ns worse than
+# they repaired, and a global route of only the new nets leaves the old ones
+# without a route that the resizer can read (RSZ-0074).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO nets: $rerouted wires taken up"
 global_route -congestion_iterations 100 -verbose
 
 # Repair the new logic, with the cells and nets of 1.1 held
@@ -955,21 +994,6 @@ dict for {name master} $before {
 }
 puts "ECO cells: [llength $changed] added or resized, $gone removed"
 
-# Route every signal net again on its guides
-# The router rejects some of its own wires of 1.1 at macro and edge pins when
-# it reads them back from the database (DRT-1010 on eight nets in the first
-# trial), as it did at 1.1, so no old wire is kept. The global routes of
-# untouched nets are those of 1.1.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "ECO nets: $rerouted wires taken up"
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_function_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
