@@ -241,8 +241,9 @@ The last column names the test or run that covers the fix. A bench run is named 
        the register unit's gate for the copies and counters, the synchronized
        core reset for all. A clock pin joins only a leaf of its own gate's
        tree with fewer than eight loads.
-     - equiv and rtl (register clocks and resets), sign-off electrical
-       (fanout, slew), the 1.2 bench on the final netlist, reset-x (run 17)
+     - The stage's clock lines (runs/11); equiv and rtl (register clocks
+       and resets), sign-off electrical, gatesim and reset-x of the 1.2
+       netlist, not yet run
    * - RE-2
      - Signatures compared on the mapped netlists call unchanged logic
        changed, because ABC restructures logic far from an edit. A small
@@ -256,7 +257,7 @@ The last column names the test or run that covers the fix. A bench run is named 
        ABC, 235 do: the 108 pins of the 36 new registers, 124 endpoints of the
        register unit, the plan gate's enable register and IDCODE bits 28 and
        29.
-     - The stage's list of changed endpoints (run 17)
+     - The stage's list of changed endpoints (runs/11)
    * - RE-3
      - The old netlist is the 1.0 synthesis, but the edit lands on the 1.1
        database, where cells are resized, buffered, cloned and scan-replaced,
@@ -266,7 +267,8 @@ The last column names the test or run that covers the fix. A bench run is named 
        reached by instance name, which resizing and cloning keep, and a
        reused net is the one at its driver's pin in the database. The stage
        stops on a driver that the database lacks.
-     - The stage's edit step; equiv of the final netlist (run 17)
+     - The stage's edit step (runs/11); equiv of the 1.2 netlist, not yet
+       run
    * - RE-4
      - If only one or two chains pass the register unit's branch, inserting
        the new registers only at same-branch links adds 17 to 34 flip-flops
@@ -276,8 +278,8 @@ The last column names the test or run that covers the fix. A bench run is named 
        link nearest the new registers, with a lockup latch wherever the
        branch then changes. The chains went from 434 to 435 to 439 to 440
        flip-flops, with 12 new lockup latches.
-     - The stage's chain lines, scan-chains, scan-shift and lockup-proof on
-       the final netlist, shift hold in sign-off (run 17)
+     - The stage's chain lines (runs/11); scan-chains, scan-shift,
+       lockup-proof and shift hold on the 1.2 netlist, not yet run
    * - RE-5
      - The filled rows of 1.1 leave no free site, and a rule that removes
        every cell that drives nothing also removes the antenna diodes.
@@ -286,17 +288,18 @@ The last column names the test or run that covers the fix. A bench run is named 
        cells whose output lost its last load in the edit are removed, back
        through their inputs, with the diodes on those nets alone, and
        antennas are repaired after routing.
-     - check_placement in the stage, sign-off antenna, DRC and LVS (run 17)
+     - check_placement and check_antennas in the stage (runs/11); sign-off
+       antenna, DRC and LVS of 1.2, not yet run
    * - RE-6
      - Repair sizes cells at their start points and on estimated wires, and
        the only check after routing stops the stage.
      - Minor
-     - The new cells are legalized before repair, repair reads the extracted
-       wires of 1.1 for every net that it did not make, and what it adds is
-       legalized again. The check on extracted parasitics of every mode still
-       stops the stage, and a miss there is mended by a new round of the
-       stage.
-     - eco-timing-after (run 17)
+     - The new cells are legalized before repair, every net is routed
+       globally, repair reads those routes with the cells of 1.1 held, and
+       what it adds is legalized again. The check on extracted parasitics of
+       every mode stops the stage.
+     - The stage's trials (runs/11): setup on the new counters is not yet
+       met, so this item is open
    * - RE-7
      - Unnamed new registers cannot be paired by the equivalence check, and
        the plan did not name the reference of the ECO's sign-off.
@@ -304,10 +307,10 @@ The last column names the test or run that covers the fix. A bench run is named 
      - New registers and their nets keep their names from the synthesis of the
        patched RTL. The reference for equiv is the 1.0 synthesis with the
        changed cones replaced, and rtl compares with the patched RTL.
-     - Sign-off equiv and rtl of signoff/bhd_r12.toml (run 17)
+     - Sign-off equiv and rtl of signoff/bhd_r12.toml, not yet run
    * - RE-8
      - A read of REPORTS and then DETECTS can show DETECTS above REPORTS when
        a detected report is taken between the reads.
      - Minor
      - The interface says to read DETECTS first.
-     - Interface, Registers
+     - Interface, Registers; the 1.2 bench reads DETECTS first

@@ -587,9 +587,12 @@ The stage (``make eco-function``) starts from the final database of release
    database under names ``eco12_N``, and new registers and their output nets
    keep their names from the new synthesis. A new register is
    sg13g2_sdfrbpq_1. Its clock, reset and scan enable come from the same
-   sources as in the new synthesis: the clock joins the nearest leaf of its
-   own clock gate's tree that has fewer than eight loads, because the
-   Liberty fanout limit holds on clock nets, which repair leaves alone. Every
+   sources as in the new synthesis. The new registers of each clock gate
+   get leaves of their own, an sg13g2_buf_8 for at most eight of them,
+   driven from a net of the gate's tree that feeds leaf buffers and has
+   fewer than eight loads, because the Liberty fanout limit holds on clock
+   nets, which repair leaves alone. In a tree without such a net, each joins
+   the nearest leaf that has room. Every
    cell whose output loses its last load in the edit is removed, with any
    antenna diode on that net, and so on back through its inputs.
 4. Scan. The new registers are stitched into the chains so that the shorter
@@ -597,12 +600,12 @@ The stage (``make eco-function``) starts from the final database of release
    Each chain takes its share at the link nearest the new registers, and
    a lockup latch goes wherever the chain then changes clock branch.
 5. Layout. The fill is removed and the new cells are legalized with every
-   other cell locked. Timing is repaired at the slow and fast corners of both
-   Liberty revisions, on the extracted wires of 1.1 and on placement
-   estimates for the new nets, and what repair adds is legalized the same
-   way. The nets of new and moved pins are routed again, antennas are
-   repaired, and the rows are filled again. The stage writes the database,
-   the chain order and the GDS.
+   other cell locked. Every signal net is routed globally again, and timing
+   is repaired on those routes at the slow and fast corners of both Liberty
+   revisions, with the cells of 1.1 that the edit did not touch held, and
+   what repair adds is legalized the same way. Every net is routed again in
+   detail, antennas are repaired, and the rows are filled again. The stage
+   writes the database, the chain order and the GDS.
 
 New cells start at the centre of the existing cells that they connect to,
 and a new register starts among the registers of its own clock gate. The

@@ -866,22 +866,6 @@ proc legalize_changed {} {
   return $changed
 }
 
-# Spread the new cells by global placement, with every other cell locked
-# Legalizing them straight from their starting points, where the logic of a
-# counter collapses onto a few spots, left nets of 300 um between
-# neighbouring gates, and the trial of 986e0d8 routed the new counters
-# 2.55 ns short of setup.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_placement -skip_initial_place -incremental -density 0.70
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 legalize_changed
 
 # Take up every signal wire

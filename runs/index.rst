@@ -34,6 +34,10 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      signed off
 16   release 1.1,   edefdd2   +0.061   0.00     +0.026   0         0     530,937     50.66%  10_liberty_eco.rst
      signed off
+17   function ECO   37bffae   -1.575   -        +0.037   0         0     -           -       11_function_eco.rst
+     (trial 3)
+18   function ECO   05ca12a   -2.551   -        +0.031   0         0     -           -       11_function_eco.rst
+     (trial 4)
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -62,3 +66,10 @@ extraction and by a sign-off run stopped in its DRC check. Run 15 is the
 stage of f098895 on run 13's database, signed off in both configurations.
 Run 16 is one ``make signoff`` of commit edefdd2 from an empty build folder,
 release 1.1.
+
+Runs 17 and 18 are trials of the release 1.2 stage (make eco-function) on
+the release 1.1 database of run 16, judged by the stage's own extraction;
+neither met setup on the new counters, so neither went to sign-off. Run 17
+is the stage of 37bffae with the repair of 986e0d8 (placement estimates for
+every net, cells of 1.1 held). Run 18 is the stage of 05ca12a without its
+global placement step, which is the stage of the current commit.

@@ -16,21 +16,30 @@ routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
 
-**Status: release 1.1, signed off at both standard-cell Liberty revisions.**
-Release 1.1 is commit edefdd2. One `make signoff` of that commit from a fresh
-clone with an empty build folder (run 16, runs/10) rebuilt the release 1.0
-database, ran the Liberty ECO on it, and gave SIGNOFF PASS in both sign-off
-configurations: bhd-r11 (signoff/bhd_r11.toml, the kit's Liberty 0.1.4, with
-a frozen table against 1.0) and bhd-r11-lib013 (signoff/bhd.toml pointed at
-the same database, the flow platform's 0.1.3), each with its record check
-comparing all 25 figures. Every project check passed on the final netlist and
+**Status: release 1.1, signed off at both standard-cell Liberty revisions.
+Release 1.2 is in development and not signed off.** Release 1.1 is commit
+edefdd2. One `make signoff` of that commit from a fresh clone with an empty
+build folder (run 16, runs/10) rebuilt the release 1.0 database, ran the
+Liberty ECO on it, and gave SIGNOFF PASS in both sign-off configurations:
+bhd-r11 (signoff/bhd_r11.toml, the kit's Liberty 0.1.4, with a frozen table
+against 1.0) and bhd-r11-lib013 (signoff/bhd.toml pointed at the same
+database, the flow platform's 0.1.3), each with its record check comparing
+all 25 figures. Every project check passed on the final netlist and
 database, and so did `make port-hold` at both revisions. Release 1.0 is
-commit 57bfed5 (run 13, runs/08), closed against 0.1.3 only, and
-`make signoff-1.0` still builds and signs it off as released. Later commits
-point the report targets at 1.1, make the hold-area check count the Liberty
-ECO's delay cells, add three goals on the ECO's size to bhd_r11.toml (checked
-on run 16's database, runs/10) and update the documents. They change no RTL,
-constraint, flow or ECO script.
+commit 57bfed5 (run 13, runs/08), closed against 0.1.3 only. `make
+signoff-1.1` and `make signoff-1.0` build and sign off those releases as
+released.
+
+Release 1.2 adds the REPORTS and DETECTS counters and the new ID and IDCODE
+version as a functional ECO on the 1.1 database (runs/11). The RTL and bench
+patches in eco/ pass the bench, mutants and coverage on the patched copy,
+and the counter unit test passes, in CI. The ECO stage
+(`make eco-function`) makes the edit, the scan stitching (chains of 439 and
+440 flip-flops, 12 new lockup latches) and the layout, but no trial has yet
+met setup on the new counters after routing (best so far -1.575 ns at the
+slow corner), so `make signoff`, which now builds and signs off 1.2, fails
+in the stage. The 1.2 database, its sign-off, its own checks and its views
+do not exist yet (signoff/pending).
 
 ## Targets and results
 
@@ -70,8 +79,11 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 
 ## Hand-over
 
-`make handoff` writes the views of release 1.1 for the chip top from its
-final database into build/handoff and reads each one back (runs/07): GDS,
+`make handoff` writes the views of the current release for the chip top
+from its final database into build/handoff and reads each one back (runs/07).
+It now points at release 1.2, whose database does not exist yet, and
+`make handoff-1.1` and `make handoff-1.0` write the views of those releases
+(each built and read back once this session, runs/11): GDS,
 DEF, the scan-stitched netlist, a LEF abstract, Liberty timing models for
 functional mode and scan shift at the slow and fast corners, SPEF at both
 corners and one stand-alone SDC per mode. The models are written with the
@@ -137,8 +149,20 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 
 ## Open items
 
-signoff/pending is empty. What is open, and what the runs did not check:
+signoff/pending holds one row of the project's own (eco-function). What is
+open, and what the runs did not check:
 
+- Release 1.2 is not built. Its ECO stage routes the new REPORTS and
+  DETECTS counters short of setup at the slow corner (-1.575 ns at best, run
+  17), so the stage stops before the 1.2 database is written, and the 1.2
+  sign-off, the project's checks on its netlist, its views, timing and IR
+  reports and its chain order do not exist. The next step is a repair round
+  on the extracted wires of the first route (runs/11). `make signoff` fails
+  in the stage until then; `make signoff-1.1` signs off the current release.
+- The 1.2 bench on the patched RTL passes, with its mutants and coverage,
+  but it has not run on a 1.2 netlist (gatesim), and the counter clear can
+  be placed only to within a core cycle at the ports; the register-unit
+  test places it exactly.
 - The rtl check proves all but 6 of 13,230 compare points (FHT square root),
   which rest on 20,000 random cycles. A kept carry-save tree in the RTL proved
   them in a trial, but it is an RTL change after the freeze (runs/06).
@@ -154,8 +178,9 @@ signoff/pending is empty. What is open, and what the runs did not check:
   the scripts now all read `STDCELL_LIB_DIR`, by default 0.1.3. The same
   shift run gave 1.47 mV with 0.1.3 against 1.48 mV with 0.1.4.
 - The views of 1.0 as built at run 13 carry no Liberty revision, and the
-  read-back now fails on them. `make handoff` with the 1.0 settings builds
-  them again with it.
+  read-back failed on them. `make handoff-1.0` builds them again with it,
+  and `make handoff-1.0` and `make handoff-1.1` were each run once on run
+  16's databases, both reading back (runs/11).
 - The block draws no fill, and the kit's density rules can only be met by the
   chip's fill over its area (doc/integration.rst).
 - Dynamic IR was not analysed, and the tap mode was not run for IR. Capture
@@ -171,4 +196,6 @@ signoff/pending is empty. What is open, and what the runs did not check:
   cycles later), bit 9 of the peak (the metric never exceeds 316), the choice
   of the older full half (both halves are never full and waiting at once),
   and one MBIST control mutant (op_read held at 0, so no element reads) that
-  only a faulty memory would show, which the port-level bench cannot plant.
+  only a faulty memory shows. The 1.2 bench plants such a memory in the
+  metric banks' model and fails on that mutant (runs/11); the bench of 1.0
+  and 1.1 cannot.
