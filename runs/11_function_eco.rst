@@ -138,12 +138,28 @@ The stage is sound up to the layout: the edit, the sweep, the chains and
 the clock leaves come out as planned in every trial, and hold, slew and
 capacitance stay met (hold +0.031 ns at 0.1.4, fast, in trial 4). What fails
 is setup on the new counters: their carry chains are some 20 gates deep in
-one-drive cells, and no trial saw their routed wires before repair. The
-next trials are a repair round on the extracted parasitics of the first
-detailed route, with the cells of 1.1 held and only the new cells sized and
-buffered, then legalization and a second route; and a start point for each
-new cell in a free site near its inputs instead of their centre, so that
-legalization moves it less.
+one-drive cells, and no trial saw their routed wires before repair.
+
+The routed block of run 18 misses at 35 endpoints only, all new counter
+bits (TNS -44.6 ns). A separate OpenROAD session on that database and its
+extracted slow-corner SPEF (0.1.4), with every cell but the new ones held and
+repair limited to sizing, took the worst slack from -2.551 to -0.224 ns with
+19 cells upsized, before OpenROAD crashed (signal 11 in the global router's
+callback on a cell swap). Buffering in the same session stopped on RSZ-0074,
+since the routed database carries no global routes. This was an experiment,
+not part of the stage:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin | Area  |  WNS   | StTNS | EnTNS | Viol | Worst
+     0* |       0 |       0 |        0 |      0 |   0 | +0.0% | -2.551 | -44.6 | -21.3 |   35 | u_regs.report_count_q\[9\]$_DFFE_PN0P_/D
+    20* |       0 |      19 |        0 |      0 |   0 | +0.0% | -0.224 | -30.4 |  -1.2 |   35 | u_regs.detect_count_q\[14\]$_DFFE_PN0P_/D
+
+The next trials are therefore a sizing round on the extracted parasitics of
+the first detailed route, in the stage, with the cells of 1.1 held, then
+legalization of the resized cells and a second route; and a start point for
+each new cell in a free site near its inputs instead of their centre, so
+that legalization moves it less.
 
 What was not run
 ----------------
