@@ -161,6 +161,22 @@ legalization of the resized cells and a second route; and a start point for
 each new cell in a free site near its inputs instead of their centre, so
 that legalization moves it less.
 
+The stage's timing check
+------------------------
+
+``make eco-timing-before`` and ``eco-timing-after`` run the project's timing
+reports (scripts/timing_modes.py, every mode at the slow and fast corners)
+with ``--fail-negative``, once with each Liberty revision. On run 16's
+database, with the extraction of the 1.1 stage, both revisions passed:
+func setup +0.061 ns and hold +0.026 ns at 0.1.4, as sign-off had found. On
+run 18's routed database, with that stage's extraction, the check failed as
+it should:
+
+.. code-block:: text
+
+   ERROR: NEGATIVE SLACK: func slow setup WNS -2.551 ns, TNS -21.295 ns, violating endpoints 30
+   timing-reports: FAIL (1 problem(s): NEGATIVE SLACK: func slow setup WNS -2.551 ns, ...)
+
 What was not run
 ----------------
 
