@@ -115,8 +115,8 @@ constraints, illegal macros, unconnected supplies); `signoff run --early` on
 the placed database; the floorplan check; the TAP table bench on the 1.2
 copy, whose interface the document describes; and `make lockup-proof` on its
 small bad cases, each of which must fail. On a clean clone with an empty
-HOME it took 1,476 s at commit f065cf0, at the lowest priority beside a
-run of the ECO stage.
+HOME it took 1,476 s at commit f065cf0, at the lowest priority beside
+other runs.
 
 `make signoff` builds release 1.2 from a clean checkout: synthesis,
 floorplan, scan, placement, clock tree, routing and the 1.0 ECO stage
