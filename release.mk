@@ -80,9 +80,11 @@ eco-function: eco-liberty eco-diff eco-timing-before
 	$(MAKE) --no-print-directory $(BHD_R12)/6_final.gds
 	$(MAKE) --no-print-directory eco-timing-after
 
+# The stage runs its staged copy, because OpenROAD reads a script one
+# command at a time, and an edit during a run then breaks the run.
 $(BHD_R12)/6_final.gds: $(BHD_R11)/6_final.gds $(BHD_ORFS)/inputs/eco_function.stamp $(R12_ECO)/edit.tcl
 	mkdir -p $(BHD_R12)
-	$(ORFS) FLOW_VARIANT=r12 run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=eco_function \
+	$(ORFS) FLOW_VARIANT=r12 run RUN_SCRIPT=$(BHD_ORFS)/inputs/flow/eco_function.tcl RUN_LOG_NAME_STEM=eco_function \
 	  BHD_RELEASE_DB=$(BHD_R11)/6_final.odb BHD_ECO_DB=$(BHD_R12)/5_route.odb BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR) \
 	  BHD_ECO_EDITS=$(CURDIR)/$(R12_ECO)/edit.tcl BHD_CHAIN_ORDER=$(BHD_R12)/scan_chains.txt
 	cp $(BHD_R11)/6_final.sdc $(BHD_R12)/5_route.sdc

@@ -355,7 +355,13 @@ if {!$all_count} {
 }
 
 # A new register starts among the registers of its own clock branch
+# The bits of a new register stand in a column, one column a register, with
+# a single-bit register in the middle. In run 18 every new register of a
+# branch started on one spot, so legalization scattered each carry chain
+# over 100 um, one gate after another.
 set clock_weight [dict create]
+set branch_center [dict create]
+set columns [dict create]
 foreach item $eco_pending {
   lassign $item iterm spec
   if {[[$iterm getMTerm] getName] ne "CLK" || [lindex $spec 0] ne "old"} continue
@@ -370,9 +376,29 @@ foreach item $eco_pending {
       lappend ys $y
     }
   }
-  dict set fixed_x $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  dict set fixed_y $name [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  dict set branch_center $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [$root getName]]
+  if {[regexp {^(.*?)\\?\[([0-9]+)\\?\]} $name -> stem bit]} {
+    set key [list [$root getName] $stem]
+    dict set columns $key [expr {max($bit, [dict exists $columns $key] ? [dict get $columns $key] : 0)}]
+  }
   dict set clock_weight $name 6
+}
+set column_pitch [expr {30 * $dbu}]
+set bit_pitch [expr {6 * $dbu}]
+dict for {name center} $branch_center {
+  lassign $center x y root
+  if {[regexp {^(.*?)\\?\[([0-9]+)\\?\]} $name -> stem bit]} {
+    set stems [lsort [lmap key [dict keys $columns] {
+      if {[lindex $key 0] ne $root} continue
+      lindex $key 1
+    }]]
+    set column [lsearch $stems $stem]
+    set x [expr {$x + ($column - ([llength $stems] - 1) / 2.0) * $column_pitch}]
+    set y [expr {$y + ($bit - [dict get $columns [list $root $stem]] / 2.0) * $bit_pitch}]
+  }
+  dict set fixed_x $name $x
+  dict set fixed_y $name $y
 }
 
 set position_x [dict create]
@@ -845,15 +871,53 @@ if {[info exists ::env(BHD_ECO_STOP)] && $::env(BHD_ECO_STOP) eq "edit"} {
   exit 0
 }
 
-# Legalize the new cells with every other cell locked
+# Legalize the new cells with every cell of 1.1 locked
+# A cell of 1.1 that repair resized keeps its place, since sign-off's frozen
+# placement counts it as moved otherwise. Where its new size runs into
+# another cell of 1.1, a macro or the core's edge, it gets its old size back.
 proc legalize_changed {} {
-  set changed {}
-  set locked {}
+  set rows [dict create]
+  set macros {}
+  set resized {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::before $name] || [dict get $::before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $::before $name]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $box
+      continue
+    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {[dict get $::before $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set core [$::block getCoreArea]
+  set restored 0
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set clash [expr {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]}]
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x0 x1 neighbour
+      if {$neighbour ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+        set clash 1
+        break
+      }
+    }
+    foreach macro $macros {
+      if {[$macro xMin] < [$box xMax] && [$macro xMax] > [$box xMin] &&
+          [$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]} {
+        set clash 1
+      }
+    }
+    if {$clash} {
+      $inst swapMaster [$::db findMaster [dict get $::before [$inst getName]]]
+      incr restored
+    }
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -863,7 +927,7 @@ proc legalize_changed {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  return $changed
+  puts "ECO legalize: [llength $resized] cells of 1.1 resized, $restored of them given their old size back"
 }
 
 legalize_changed
@@ -889,47 +953,60 @@ foreach net [$block getNets] {
 puts "ECO nets: $rerouted wires taken up"
 global_route -congestion_iterations 100 -verbose
 
-# Repair the new logic, with the cells and nets of 1.1 held
+# Hold the cells and nets of 1.1 for repair
 # Cells and nets of 1.1 that the edit did not touch are held, so that the
-# estimates move nothing that sign-off passed at 1.1.
-estimate_parasitics -global_routing
-set held_cells 0
-set held_nets 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![dict exists $eco_touched [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
-  set old 1
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $before $name] || [dict exists $eco_touched $name]} {
-      set old 0
-      break
+# estimates move nothing that sign-off passed at 1.1. Every cell on a net
+# that the edit joined stays free, so that repair can buffer that net, which
+# moves its old loads too.
+proc hold_old_cells {} {
+  set held_cells 0
+  set held_nets 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]] && ![dict exists $::eco_touched [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held_cells
     }
   }
-  if {$old} {
-    $net setDoNotTouch 1
-    incr held_nets
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+    set old 1
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $::before $name] || [dict exists $::eco_touched $name]} {
+        set old 0
+        break
+      }
+    }
+    if {$old} {
+      $net setDoNotTouch 1
+      incr held_nets
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr held_cells -1
+      }
+    }
+  }
+  puts "ECO repair: $held_cells cells and $held_nets nets of 1.1 held"
+}
+
+proc release_cells {} {
+  foreach inst [$::block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 0
   }
 }
 
-# Free every cell on a net that the edit joined, so that repair can buffer
-# that net, which moves its old loads too
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      incr held_cells -1
-    }
-  }
-}
-puts "ECO repair: $held_cells cells and $held_nets nets of 1.1 held"
+# Repair the new logic on its global routes
+estimate_parasitics -global_routing
+hold_old_cells
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 
@@ -958,25 +1035,31 @@ for {set round 1} {$round <= 4} {incr round} {
   if {!$fixed} break
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+release_cells
 report_state repaired
 
 # Legalize what repair added or resized
 global_route -start_incremental
-set changed [legalize_changed]
+legalize_changed
 global_route -end_incremental
-set gone 0
-dict for {name master} $before {
-  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
-    incr gone
-  }
-}
-puts "ECO cells: [llength $changed] added or resized, $gone removed"
+
+# Repair setup again on the legalized cells
+# Legalization moves a repaired cell to the nearest free site, which can be
+# far from the spot that repair chose in a crowded area.
+estimate_parasitics -global_routing
+report_state legalized
+hold_old_cells
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+release_cells
+global_route -start_incremental
+legalize_changed
+global_route -end_incremental
+
+# Break long wires on the low layers with jumpers before detailed routing
+# With every wire routed again, release 1.1's diodes no longer sit where the
+# new routes need them, and run 18 added 148 diodes, 103 of them on nets
+# that the edit did not touch. Jumpers add no cell.
+repair_antennas -jumper_only
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_function_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -988,6 +1071,77 @@ while {[check_antennas] && $rounds < 5} {
   detailed_route {*}$route_args
   incr rounds
 }
+
+# Size the new logic on the wires of the first route
+# Repair at global route reads the new carry chains short: in run 18 the
+# routed nets between neighbouring gates were 0.05 to 0.09 pF and setup
+# missed by 2.551 ns. Only the new cells are sized here, on the extracted
+# wires, so that every cell stays near its place. Buffer removal is left
+# out, since it crashed on the routed database (signal 11 in
+# rsz::Resizer::stitchTrees).
+read_corner_parasitics eco_route
+report_state routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -verbose
+release_cells
+legalize_changed
+
+# Reroute every net of a cell that was resized or moved
+set resized 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  incr resized
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "ECO sizing: $resized cells resized or moved, [dict size $dirty] nets rerouted"
+if {[dict size $dirty]} {
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+set gone 0
+dict for {name master} $before {
+  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
+    incr gone
+  }
+}
+puts "ECO cells: $changed added or resized, $gone removed"
 
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)

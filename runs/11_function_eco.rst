@@ -144,9 +144,19 @@ The routed block of run 18 misses at 35 endpoints only, all new counter
 bits (TNS -44.6 ns). A separate OpenROAD session on that database and its
 extracted slow-corner SPEF (0.1.4), with every cell but the new ones held and
 repair limited to sizing, took the worst slack from -2.551 to -0.224 ns with
-19 cells upsized, before OpenROAD crashed (signal 11 in the global router's
-callback on a cell swap). Buffering in the same session stopped on RSZ-0074,
-since the routed database carries no global routes. This was an experiment,
+19 cells upsized, before OpenROAD crashed (signal 11 in
+``rsz::Resizer::stitchTrees``, called from the buffer-removal move, although
+buffering had been left out). Buffering in the same session stopped on
+RSZ-0074, since the routed database carries no global routes. Three more
+sessions on the same database followed:
+
+- sizing only, with buffer removal left out (``-skip_buffer_removal``) and
+  ``global_route -start_incremental``: 23 cells upsized, -0.193 ns at the
+  end, no crash;
+- the same with buffering, after a full global route in the session: stopped
+  on RSZ-0074 (``found route to 1 pins, expected 6``);
+- the same without any global route: signal 11 in the global router's
+  callback on the first cell swap (``grt::GlobalRouter::addDirtyNet``). This was an experiment,
 not part of the stage:
 
 .. code-block:: text
