@@ -1043,18 +1043,6 @@ global_route -start_incremental
 legalize_changed
 global_route -end_incremental
 
-# Repair setup again on the legalized cells
-# Legalization moves a repaired cell to the nearest free site, which can be
-# far from the spot that repair chose in a crowded area.
-estimate_parasitics -global_routing
-report_state legalized
-hold_old_cells
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
-release_cells
-global_route -start_incremental
-legalize_changed
-global_route -end_incremental
-
 # Break long wires on the low layers with jumpers before detailed routing
 # With every wire routed again, release 1.1's diodes no longer sit where the
 # new routes need them, and run 18 added 148 diodes, 103 of them on nets
@@ -1072,54 +1060,111 @@ while {[check_antennas] && $rounds < 5} {
   incr rounds
 }
 
-# Size the new logic on the wires of the first route
-# Repair at global route reads the new carry chains short: in run 18 the
-# routed nets between neighbouring gates were 0.05 to 0.09 pF and setup
-# missed by 2.551 ns. Only the new cells are sized here, on the extracted
-# wires, so that every cell stays near its place. Buffer removal is left
-# out, since it crashed on the routed database (signal 11 in
-# rsz::Resizer::stitchTrees).
-read_corner_parasitics eco_route
-report_state routed
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering \
-  -skip_gate_cloning -skip_pin_swap -verbose
-release_cells
-legalize_changed
-
-# Reroute every net of a cell that was resized or moved
-set resized 0
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  incr resized
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] $net
+# Pins that miss their slew or capacitance limit
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne ""} {
+        lappend pins $pin
+      }
     }
   }
+  return $pins
 }
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Give the driver of each such pin the next larger size of its cell
+proc upsize_limit_drivers {} {
+  set sizes [dict create]
+  foreach lib [$::db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+        dict lappend sizes $family $size
+      }
+    }
   }
+  set upsized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers [dict create]
+    foreach pin [limit_violators] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    if {![dict size $drivers]} break
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
+      set larger [lsort -integer [lmap other [dict get $sizes $family] {
+        if {$other <= $size} continue
+        set other
+      }]]
+      if {![llength $larger]} continue
+      $inst swapMaster [$::db findMaster $family[lindex $larger 0]]
+      incr upsized
+    }
+  }
+  puts "ECO close: $upsized drivers of slew or capacitance misses upsized"
 }
-global_route -end_incremental
-puts "ECO sizing: $resized cells resized or moved, [dict size $dirty] nets rerouted"
-if {[dict size $dirty]} {
+
+# Close timing on the extracted wires of the route
+# Repair at global route reads the new carry chains short (run 18 routed
+# 2.551 ns worse), and every wire of 1.1 is routed again, so its paths with
+# little slack can come out a few tens of ps short (run 19: -0.065 ns on an
+# FHT sign bit, whose nets came out 13% longer). Each round sizes cells,
+# swaps pins and clones gates on the extraction of the last route, and
+# routes again only the nets of cells that changed. A cell of 1.1 that no
+# longer fits gets its old size back in legalization. Buffer removal and
+# buffering are left out: on the routed database the first crashed (signal
+# 11 in rsz::Resizer::stitchTrees) and the second stopped on RSZ-0074.
+for {set round 1} {$round <= 3} {incr round} {
+  read_corner_parasitics eco_route
+  report_state "routed $round"
+  if {[sta::worst_slack_cmd max] >= 0 && ![sta::max_slew_violation_count] &&
+      ![sta::max_capacitance_violation_count]} {
+    break
+  }
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+  upsize_limit_drivers
+  legalize_changed
+
+  # Route again every net of a cell that was resized or moved
+  set resized 0
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    incr resized
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "ECO close round $round: $resized cells resized or moved, [dict size $dirty] nets routed again"
+  if {![dict size $dirty]} break
   detailed_route {*}$route_args
   set rounds 0
   while {[check_antennas] && $rounds < 5} {
@@ -1128,6 +1173,7 @@ if {[dict size $dirty]} {
     incr rounds
   }
 }
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
