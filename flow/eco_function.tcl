@@ -1115,6 +1115,16 @@ proc upsize_limit_drivers {} {
   puts "ECO close: $upsized drivers of slew or capacitance misses upsized"
 }
 
+# Master, place and the net of each pin of a cell
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+}
+
 # Close timing on the extracted wires of the route
 # Repair at global route reads the new carry chains short (run 18 routed
 # 2.551 ns worse), and every wire of 1.1 is routed again, so its paths with
@@ -1134,20 +1144,19 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set placed [dict create]
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set placed [$inst getName] [cell_state $inst]
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
   upsize_limit_drivers
   legalize_changed
 
-  # Route again every net of a cell that was resized or moved
+  # Route again every net of a cell that was resized, moved or had pins swapped
   set resized 0
   set dirty [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [cell_state $inst]} continue
     incr resized
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -1163,7 +1172,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -end_incremental
-  puts "ECO close round $round: $resized cells resized or moved, [dict size $dirty] nets routed again"
+  puts "ECO close round $round: $resized cells resized, moved or swapped, [dict size $dirty] nets routed again"
   if {![dict size $dirty]} break
   detailed_route {*}$route_args
   set rounds 0
