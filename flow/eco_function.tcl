@@ -1115,6 +1115,39 @@ proc upsize_limit_drivers {} {
   puts "ECO close: $upsized drivers of slew or capacitance misses upsized"
 }
 
+# Shorten delay cells on failing setup paths where hold allows
+# Hold repair at 1.0 put delay cells on paths that had setup to spare. The
+# new counters' write decode runs through two of them (1.52 ns together in
+# run 21), whose own hold slack is over 0.6 ns, and repair never resizes
+# them. A delay cell on a path short of the margin gets the shortest delay
+# cell, and keeps it only if its hold slack stays at 0.1 ns or more.
+proc shorten_delay_cells {margin} {
+  set shortest [$::db findMaster sg13g2_dlygate4sd1_1]
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_dlygate4sd*_1 $master] && $master ne "sg13g2_dlygate4sd1_1"} {
+        dict set cells [$inst getName] [list $inst $master [get_full_name [$pin instance]]/X]
+      }
+    }
+  }
+  set shortened 0
+  dict for {name cell} $cells {
+    lassign $cell inst master output
+    $inst swapMaster $shortest
+    set hold [get_property [sta::find_pin $output] slack_min]
+    if {![string is double -strict $hold] || $hold < 0.1} {
+      $inst swapMaster [$::db findMaster $master]
+    } else {
+      incr shortened
+    }
+  }
+  puts "ECO close: $shortened of [dict size $cells] delay cells shortened"
+}
+
 # Master, place and the net of each pin of a cell
 proc cell_state {inst} {
   set pins {}
@@ -1129,9 +1162,10 @@ proc cell_state {inst} {
 # Repair at global route reads the new carry chains short (run 18 routed
 # 2.551 ns worse), and every wire of 1.1 is routed again, so its paths with
 # little slack can come out a few tens of ps short (run 19: -0.065 ns on an
-# FHT sign bit, whose nets came out 13% longer). Each round sizes cells,
-# swaps pins and clones gates on the extraction of the last route, and
-# routes again only the nets of cells that changed. A cell of 1.1 that no
+# FHT sign bit, whose nets came out 13% longer). Each round shortens delay
+# cells, sizes cells, swaps pins and clones gates on the extraction of the
+# last route, with a margin for what the new route loses (0.2 to 0.35 ns in
+# run 21), and routes again only the nets of cells that changed. A cell of 1.1 that no
 # longer fits gets its old size back in legalization. Buffer removal and
 # buffering are left out: on the routed database the first crashed (signal
 # 11 in rsz::Resizer::stitchTrees) and the second stopped on RSZ-0074.
@@ -1147,7 +1181,8 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set placed [$inst getName] [cell_state $inst]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+  shorten_delay_cells 0.2
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
   upsize_limit_drivers
   legalize_changed
 
