@@ -9,7 +9,9 @@ build/r12/src, and the layout change is the stage ``make eco-function``
 (flow/eco_function.tcl). The specification gives the method (Releases, ECO
 method). This record covers the development of the stage on the release 1.1
 database of run 16 (a copy of its build folder). Release 1.2 has not been
-released, and no run of the stage has yet passed its own timing check.
+released, and no run of the stage has yet passed its own timing check. The
+best, run 19, missed setup by 0.146 ns at the slow corner with 0.1.4 (and
+had one slew miss); the last, run 21, by 0.251 ns.
 
 The patch
 ---------
@@ -123,22 +125,141 @@ its own extraction at the end (flow SDC, four corners).
    that mode skips placed cells, GPL-0156). The placer spread the 840 new
    cells over the free area to meet its density target, the new logic stood
    7.99 ns short under global routes, and repair then stopped on a net of
-   1.1 that it was holding. The step was taken out again, so the stage of
-   the current commit is that of trial 4.
+   1.1 that it was holding. The step was taken out again before trial 6.
 
    .. code-block:: text
 
       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -7.994 |     -167.4 |     -870.3 |    352 | u_regs.detect_count_q\[14\]$_DFFE_PN0P_/D
       [ERROR ODB-0372] Attempt to disconnect iterm _57926_/C of dont_touch net net11664
 
+6. The stage of d834c7a: the new counter bits start in columns (one column
+   a register, 6 um a bit, 30 um between columns) instead of on one spot; a
+   second setup repair after legalization; jumpers (``repair_antennas
+   -jumper_only``) before detailed routing; and a sizing round of the new
+   cells on the extraction of the first route. Its first run stopped in
+   repair with ``can't read "held_cells"``, because the script was edited
+   while it ran: OpenROAD reads a script one command at a time, so the run
+   read a line of the new version out of place. The stage now runs the
+   staged copy of its script (release.mk).
+
+7. Run 19, the same stage run again. With the columns, the new logic no
+   longer stood out under global routes (the worst paths there were of 1.1,
+   -0.371 ns against +0.034 ns extracted at the start), repair changed one
+   cell, and no hold cell was needed. The jumpers went on 78 nets, and the
+   stage added 33 diodes (148 in run 18). The first route missed by
+   0.338 ns, and the sizing round, which stopped on a held path of 1.1,
+   resized two cells:
+
+   .. code-block:: text
+
+      ECO routed slow_014 setup -0.338 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO end slow_014 setup -0.146 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO end slow_013 setup 0.047 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO end fast_014 hold 0.023 u_capture.u_sample_sram_2.u_macro/A_DIN[13]
+      u_metric.u_metric_sram_3.u_macro/A_ADDR[0]    0.60    1.02   -0.42 (VIOLATED)
+
+   Because every wire of 1.1 is routed again, paths of 1.1 with little slack
+   came out short too: -0.065 ns on an FHT sign bit, whose 0.084 pF net of
+   1.1 came out at 0.095 pF, and -0.052 ns on the capture thresholds
+   (+0.034 ns at the start). The slew miss is an old buffer (wire12234,
+   sg13g2_buf_1) whose 700 um net to the 2P macro's address pin came out
+   longer. The database had 951 cells added, 584 removed and none of 1.1
+   moved.
+
+   Sessions on this database, with its extraction at both corners, showed
+   the fix: sizing of every cell on the extraction stopped at -0.006 ns
+   (six cells resized, the FHT path of 1.1 left, since sg13g2_xnor2 has
+   only one size); with pin swaps and gate cloning allowed as well, two
+   resized cells and two swapped gates gave +0.075 ns and no violating
+   endpoint; and the next larger size of the buffer's cell cleared the slew
+   miss.
+
+8. Run 20, the stage of cc45ce2: the second repair at global route taken
+   out (it changed nothing in run 19), and in its place up to three closing
+   rounds after the first route, each on the extraction of the last route:
+   sizing, pin swaps and gate cloning on every cell (setup margin 0.05 ns),
+   the next larger size for the driver of each slew or capacitance miss,
+   legalization with the cells of 1.1 locked, and a route of the nets of
+   every cell that changed. Up to the first route it repeated run 19 exactly.
+   The first round found +0.079 ns on its estimates (three cells resized, two
+   gates with swapped pins, the slew miss cleared), and after the new route
+   of 54 nets -0.265 ns; the second round ended at +0.068 ns with two more
+   swaps and routed nothing, since the stage counted only resized and moved
+   cells as changed. The stage's own end check passed on that:
+
+   .. code-block:: text
+
+      ECO close round 1: 25 cells resized or moved, 54 nets routed again
+      ECO routed 2 slow_014 setup -0.265 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO close round 2: 0 cells resized or moved, 0 nets routed again
+      ECO end: 0 slew and 0 capacitance misses, setup 0.072 ns, hold 0.023 ns
+
+   The timing check after the stage then stopped, because the wires of the
+   swapped gates' nets still ended on their old pins:
+
+   .. code-block:: text
+
+      ERROR: func slow: 20 drivers with loads and 0 partly annotated drivers have no parasitics
+        (_41206_/Y _41239_/Y _41326_/Y _41328_/Y _56467_/Y _57926_/Y eco12_144/Y ...),
+        so the SPEF does not belong to this database
+
+   Since ab32844 a cell whose pins changed nets counts as changed too, so its
+   nets are routed again.
+
+9. Run 21, the stage of ab32844. It repeated run 20 up to the first
+   closing round, and then routed the swapped gates' nets as well. Each
+   round found positive slack on its own estimates, and each new route of
+   the changed nets took it back:
+
+   .. code-block:: text
+
+      ECO routed 1 slow_014 setup -0.338 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO close round 1: 27 cells resized, moved or swapped, 59 nets routed again
+      ECO routed 2 slow_014 setup -0.264 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO close round 2: 2 cells resized, moved or swapped, 5 nets routed again
+      ECO routed 3 slow_014 setup -0.262 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO close round 3: 2 cells resized, moved or swapped, 5 nets routed again
+      ECO end slow_014 setup -0.251 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO end slow_013 setup -0.053 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+      ECO end fast_014 hold 0.023 u_capture.u_sample_sram_2.u_macro/A_DIN[13]
+      ECO end: 0 slew and 0 capacitance misses, setup -0.251 ns, hold 0.023 ns
+
+   Seven endpoints miss at the slow corner with 0.1.4: four new counter
+   bits (-0.251 to -0.032 ns) and three FHT registers of 1.1 (-0.047 to
+   -0.020 ns). The database has 954 cells added or resized and 584 removed.
+
 Diagnosis and next step
 -----------------------
 
 The stage is sound up to the layout: the edit, the sweep, the chains and
 the clock leaves come out as planned in every trial, and hold, slew and
-capacitance stay met (hold +0.031 ns at 0.1.4, fast, in trial 4). What fails
-is setup on the new counters: their carry chains are some 20 gates deep in
-one-drive cells, and no trial saw their routed wires before repair.
+capacitance stay met (hold +0.023 ns at 0.1.4, fast, in run 21). Two causes
+are left, both seen in run 21's database with its own extraction:
+
+- The worst counter path starts at the register unit's request register,
+  and its write decode runs through two delay cells that hold repair put
+  there at 1.0 (hold11665 and hold11666, sg13g2_dlygate4sd3_1, 1.52 ns
+  together at the slow corner). Their own hold slack is +0.732 and
+  +0.625 ns. With both set to sg13g2_dlygate4sd1_1 in a session on that
+  database (not routed again), the path reads +0.286 ns, and their hold
+  slack +0.530 and +0.467 ns. Repair never takes this move: it does not
+  resize the delay cells that hold repair inserted, and the one move that
+  would remove them crashed.
+- Repair's estimates for a changed net are not the routed ones. Each closing
+  round reached positive slack on paper and lost 0.2 to 0.35 ns when the
+  changed nets were routed again, on the FHT paths of 1.1 as well as on the
+  counters.
+
+The stage of 6803ab4 therefore gives each closing
+round one more move: every delay cell on a path short of the margin gets the
+shortest delay cell (sg13g2_dlygate4sd1_1), and keeps it only if its hold
+slack stays at 0.1 ns or more; and it sizes with a margin of 0.2 ns, so
+that what the new route loses leaves the result positive. On run 21's
+database with its extraction, the move shortened exactly the two cells
+above and gave +0.286 ns at report_count_q[10].
+
+Sessions on run 18's database
+-----------------------------
 
 The routed block of run 18 misses at 35 endpoints only, all new counter
 bits (TNS -44.6 ns). A separate OpenROAD session on that database and its
@@ -147,17 +268,8 @@ repair limited to sizing, took the worst slack from -2.551 to -0.224 ns with
 19 cells upsized, before OpenROAD crashed (signal 11 in
 ``rsz::Resizer::stitchTrees``, called from the buffer-removal move, although
 buffering had been left out). Buffering in the same session stopped on
-RSZ-0074, since the routed database carries no global routes. Three more
-sessions on the same database followed:
-
-- sizing only, with buffer removal left out (``-skip_buffer_removal``) and
-  ``global_route -start_incremental``: 23 cells upsized, -0.193 ns at the
-  end, no crash;
-- the same with buffering, after a full global route in the session: stopped
-  on RSZ-0074 (``found route to 1 pins, expected 6``);
-- the same without any global route: signal 11 in the global router's
-  callback on the first cell swap (``grt::GlobalRouter::addDirtyNet``). This was an experiment,
-not part of the stage:
+RSZ-0074, since the routed database carries no global routes. This was an
+experiment, not part of the stage:
 
 .. code-block:: text
 
@@ -165,11 +277,18 @@ not part of the stage:
      0* |       0 |       0 |        0 |      0 |   0 | +0.0% | -2.551 | -44.6 | -21.3 |   35 | u_regs.report_count_q\[9\]$_DFFE_PN0P_/D
     20* |       0 |      19 |        0 |      0 |   0 | +0.0% | -0.224 | -30.4 |  -1.2 |   35 | u_regs.detect_count_q\[14\]$_DFFE_PN0P_/D
 
-The next trials are therefore a sizing round on the extracted parasitics of
-the first detailed route, in the stage, with the cells of 1.1 held, then
-legalization of the resized cells and a second route; and a start point for
-each new cell in a free site near its inputs instead of their centre, so
-that legalization moves it less.
+Three more sessions on the same database followed:
+
+- sizing only, with buffer removal left out (``-skip_buffer_removal``) and
+  ``global_route -start_incremental``: 23 cells upsized, -0.193 ns at the
+  end, no crash;
+- the same with buffering, after a full global route in the session: stopped
+  on RSZ-0074 (``found route to 1 pins, expected 6``);
+- the same without any global route: signal 11 in the global router's
+  callback on the first cell swap (``grt::GlobalRouter::addDirtyNet``).
+
+These sessions led to the sizing round of trial 6, and the placement of
+the columns to a start point for each new cell away from one spot.
 
 The stage's timing check
 ------------------------

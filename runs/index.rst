@@ -38,6 +38,12 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      (trial 3)
 18   function ECO   05ca12a   -2.551   -        +0.031   0         0     -           -       11_function_eco.rst
      (trial 4)
+19   function ECO   d834c7a   -0.146   -        +0.023   0         0     -           -       11_function_eco.rst
+     (trial 7)
+20   function ECO   cc45ce2   -        -        +0.023   0         0     -           -       11_function_eco.rst
+     (trial 8)
+21   function ECO   ab32844   -0.251   -        +0.023   0         0     -           -       11_function_eco.rst
+     (trial 9)
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -72,4 +78,9 @@ the release 1.1 database of run 16, judged by the stage's own extraction;
 neither met setup on the new counters, so neither went to sign-off. Run 17
 is the stage of 37bffae with the repair of 986e0d8 (placement estimates for
 every net, cells of 1.1 held). Run 18 is the stage of 05ca12a without its
-global placement step, which is the stage of the current commit.
+global placement step. Runs 19 to 21 are the stage with the new counter
+bits started in columns, jumpers before routing and, from run 20 on,
+closing rounds on the extraction of each route. Run 19 also had one slew
+miss (the 2P macro's A_ADDR[0]). Run 20's stage check passed at +0.072 ns,
+but two swapped gates kept their old wires, and the timing check after the
+stage stopped on drivers without parasitics, so it has no valid slack.
