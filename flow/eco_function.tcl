@@ -180,6 +180,9 @@ proc eco_center {inst} {
 }
 
 # The leaf nets below a driver, through buffers, with the loads that they reach
+# Delay cells count as buffers: rpt_ready of 1.1 feeds only a hold delay cell,
+# and run 21 hung two new gates on the port net itself, which sign-off's
+# electrical check fails (port_buffers).
 proc eco_tree_leaves {net} {
   set leaves {}
   set work [list $net]
@@ -190,7 +193,8 @@ proc eco_tree_leaves {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+          [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
           lappend work $out
@@ -468,7 +472,8 @@ dict for {root_name pins} $clock_pins {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+          [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         set leaf 1
         foreach sink [$out getITerms] {
