@@ -10,8 +10,8 @@ build/r12/src, and the layout change is the stage ``make eco-function``
 method). This record covers the development of the stage on the release 1.1
 database of run 16 (a copy of its build folder). Release 1.2 has not been
 released, and no run of the stage has yet passed its own timing check. The
-best, run 19, missed setup by 0.146 ns at the slow corner with 0.1.4 (and
-had one slew miss); the last, run 21, by 0.251 ns.
+best and last, run 22, missed setup by 0.048 ns at the slow corner with
+0.1.4, on an FHT path of 1.1 whose wires were routed again.
 
 The patch
 ---------
@@ -227,6 +227,42 @@ its own extraction at the end (flow SDC, four corners).
    Seven endpoints miss at the slow corner with 0.1.4: four new counter
    bits (-0.251 to -0.032 ns) and three FHT registers of 1.1 (-0.047 to
    -0.020 ns). The database has 954 cells added or resized and 584 removed.
+
+10. Run 22, the stage of 6803ab4. The first closing round shortened the two
+    delay cells and cleared the counters; what is left is an FHT path of
+    1.1, and the later rounds move it by a few ps either way:
+
+    .. code-block:: text
+
+       ECO routed 1 slow_014 setup -0.338 u_regs.report_count_q[10]$_DFFE_PN0P_/D
+       ECO close: 2 of 2 delay cells shortened
+       ECO routed 2 slow_014 setup -0.048 gen_engine[0].u_engine.u_fht.g_magnitude[8].sign_q$_DFF_PN0_/D
+       ECO routed 3 slow_014 setup -0.060 gen_engine[0].u_engine.u_fht.g_magnitude[8].sign_q$_DFF_PN0_/D
+       ECO end slow_014 setup -0.048 gen_engine[0].u_engine.u_fht.g_magnitude[8].sign_q$_DFF_PN0_/D
+       ECO end: 0 slew and 0 capacitance misses, setup -0.048 ns, hold 0.023 ns
+
+Diagnostic sign-off of run 21
+-----------------------------
+
+Run 21's database was finished to GDS by hand (do-finish, do-gds) and
+signed off once with signoff/bhd_r12.toml (0.1.4), without ``--record``, to
+see every other check before the stage passes (the 0.1.3 run was stopped to
+free cores for run 22). It failed on slack (the setup misses above), on
+record (no row for bhd-r12 yet) and on one electrical item; every other
+check passed, among them equiv (3,544 of 3,544 registers proved against the
+edit's reference netlist, so the FHT square root stayed comparable), rtl,
+gatesim (22 of 22), frozen (ports, pins, pin order, outline and clock tree
+unchanged), LVS, DRC, antenna, IR and the goals:
+
+.. code-block:: text
+
+   PASS  goals: cells_added 918 (at most 1000), cells_removed 584 (at most 800), cells_moved 0 (at most 0)
+   port_buffers  fail  1 ports meet logic with no buffer or pad between: rpt_ready
+   SIGNOFF FAIL bhd-r12 (not signed off): 28 passed; failed: slack, electrical, record
+
+rpt_ready's net of 1.1 feeds only a hold delay cell, which the edit did not
+take as a buffer, so two new gates joined the port net itself. Since a155345
+a delay cell counts as a buffer there. That stage has not run yet.
 
 Diagnosis and next step
 -----------------------

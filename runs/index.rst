@@ -44,6 +44,8 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      (trial 8)
 21   function ECO   ab32844   -0.251   -        +0.023   0         0     -           -       11_function_eco.rst
      (trial 9)
+22   function ECO   6803ab4   -0.048   -        +0.023   0         0     -           -       11_function_eco.rst
+     (trial 10)
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,

@@ -37,8 +37,8 @@ and the counter unit test passes, in CI. The ECO stage
 (`make eco-function`) makes the edit, the scan stitching (chains of 439 and
 440 flip-flops, 12 new lockup latches) and the layout, with closing rounds
 on the extraction of each route, but no run has yet met setup after routing
-(best -0.146 ns at the slow corner with 0.1.4, run 19; last -0.251 ns, run
-21), so `make signoff`, which now builds and signs off 1.2, fails in the
+(best -0.048 ns at the slow corner with 0.1.4, run 22, on an FHT path of 1.1
+whose wires were routed again), so `make signoff`, which now builds and signs off 1.2, fails in the
 stage. The 1.2 database, its sign-off, its own checks and its views do not
 exist yet (signoff/pending).
 
@@ -154,14 +154,13 @@ signoff/pending holds one row of the project's own (eco-function). What is
 open, and what the runs did not check:
 
 - Release 1.2 is not built. Its ECO stage leaves setup short at the slow
-  corner with 0.1.4 (-0.146 ns at best, run 19; -0.251 ns in run 21, at a
-  new counter bit whose write decode runs through two delay cells of 1.0's
-  hold repair, and -0.047 ns at FHT registers of 1.1 whose wires were routed
-  again), so the stage stops after writing its database, and the 1.2
-  sign-off, the project's checks on its netlist, its views, timing and IR
-  reports and its chain order do not exist. The stage of 6803ab4 shortens
-  such delay cells where hold allows and closes with a larger margin; it has
-  not finished a run yet (runs/11). `make signoff` fails in the stage until
+  corner with 0.1.4 (-0.048 ns at best, run 22, at FHT registers of 1.1
+  whose wires were routed again), so the stage stops after writing its
+  database, and the 1.2 sign-off, the project's checks on its netlist, its
+  views, timing and IR reports and its chain order do not exist. A
+  diagnostic sign-off of run 21's database passed every check but slack,
+  record and one electrical item (rpt_ready joined new gates without a
+  buffer), which a155345 fixes in a stage that has not run yet (runs/11). `make signoff` fails in the stage until
   then; `make signoff-1.1` signs off the current release.
 - The 1.2 bench on the patched RTL passes, with its mutants and coverage,
   but it has not run on a 1.2 netlist (gatesim), and the counter clear can
