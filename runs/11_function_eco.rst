@@ -350,3 +350,52 @@ sign-off in either configuration, the project's checks on its netlist, the
 hand-off views of 1.2, its timing and IR reports and its chain order do not
 exist yet. ``make handoff-1.1`` and ``make handoff-1.0`` were each run once
 on the databases of run 16 and both read back (handoff-readback: PASS).
+
+Run 23 and trials 11 and 12 (stage of 26be81f; wires of 1.1 kept)
+-----------------------------------------------------------------
+
+Run 23 is one ``make signoff`` of a fresh clone of 26be81f with an empty
+build folder. It rebuilt release 1.0 (routed base at 10:00, ECO at 10:11)
+and release 1.1 (10:24), and the 1.2 stage (10:27 to 11:40, 8 threads)
+stopped on its own check, as run 22 did. The stage of a155345 is in it (a
+delay cell on a port's net counts as a buffer). The stage's lines:
+
+.. code-block:: text
+
+   ECO close round 1: 10 cells resized, moved or swapped, 24 nets routed again
+   ECO close round 2: 4 cells resized, moved or swapped, 10 nets routed again
+   ECO close round 3: 4 cells resized, moved or swapped, 10 nets routed again
+   ECO cells: 962 added or resized, 584 removed
+   ECO end slow_014 setup -0.049 gen_engine[0].u_engine.u_fht.g_magnitude[8].sign_q$_DFF_PN0_/D
+   ECO end slow_013 setup 0.165 tdo
+   ECO end fast_014 hold 0.023 u_plan.u_plan_sram_1.u_macro/A_DIN[0]
+   ECO end: 0 slew and 0 capacitance misses, setup -0.049 ns, hold 0.023 ns
+
+The miss is the FHT path of run 22 again, at the slow corner with 0.1.4
+only; the stage's extraction of the 1.1 database itself reads +0.034 ns
+there (``ECO start slow_014 setup 0.034 u_capture.half_threshold[5]``).
+The cause stands as above: the stage routes every wire of 1.1 again.
+
+Trials 11 and 12 tried to keep the wires of 1.1. Each signal wire was
+detached from its net (``dbWire detach``) before the full global route, so
+that repair still read a global route for every net, and before detailed
+routing a wire went back to its net (``dbWire attach``) where the net's
+pins, their cells' masters and places were as at 1.1, and was deleted
+otherwise; nets whose wire holds a point with a wire extension were to be
+routed again as well, since the router misreads a turn into such a point as
+a diagonal wire (DRT-1010 in run 18; 2,320 of 34,115 nets of the 1.1
+database have such a point). Trial 12 also routed again every net on a port
+or macro pin. Both reached the jumpers (94 for 75 nets) and then stopped in
+the step that puts the wires back, before its first report line:
+
+.. code-block:: text
+
+   corrupted size vs. prev_size while consolidating
+   Signal 6 received
+
+So OpenROAD's heap does not survive detaching and attaching the wires of a
+whole block around global routing and repair. The change is not in the
+stage. What was not tried: keeping the wires without detaching them (the
+global router and the resizer then see routed nets), or deleting only the
+changed nets' wires after the first full route of run 23's method, each of
+which needs a trial of about 75 minutes.

@@ -46,6 +46,8 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      (trial 9)
 22   function ECO   6803ab4   -0.048   -        +0.023   0         0     -           -       11_function_eco.rst
      (trial 10)
+23   function ECO   26be81f   -0.049   -        +0.023   0         0     -           -       11_function_eco.rst
+     (fresh clone)
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -85,4 +87,7 @@ bits started in columns, jumpers before routing and, from run 20 on,
 closing rounds on the extraction of each route. Run 19 also had one slew
 miss (the 2P macro's A_ADDR[0]). Run 20's stage check passed at +0.072 ns,
 but two swapped gates kept their old wires, and the timing check after the
-stage stopped on drivers without parasitics, so it has no valid slack.
+stage stopped on drivers without parasitics, so it has no valid slack. Run 23 is a fresh clone of 26be81f taken through 1.0 and 1.1 into the
+1.2 stage, which stopped on its own check as run 22 did. Trials 11 and 12,
+which kept the wires of 1.1, stopped with a heap error before routing and
+have no row.

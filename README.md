@@ -37,7 +37,7 @@ and the counter unit test passes, in CI. The ECO stage
 (`make eco-function`) makes the edit, the scan stitching (chains of 439 and
 440 flip-flops, 12 new lockup latches) and the layout, with closing rounds
 on the extraction of each route, but no run has yet met setup after routing
-(best -0.048 ns at the slow corner with 0.1.4, run 22, on an FHT path of 1.1
+(best -0.048 ns at the slow corner with 0.1.4, run 22, and -0.049 ns in run 23 from a fresh clone, on an FHT path of 1.1
 whose wires were routed again), so `make signoff`, which now builds and signs off 1.2, fails in the
 stage. The 1.2 database, its sign-off, its own checks and its views do not
 exist yet (signoff/pending).
@@ -160,7 +160,7 @@ open, and what the runs did not check:
   views, timing and IR reports and its chain order do not exist. A
   diagnostic sign-off of run 21's database passed every check but slack,
   record and one electrical item (rpt_ready joined new gates without a
-  buffer), which a155345 fixes in a stage that has not run yet (runs/11). `make signoff` fails in the stage until
+  buffer), which a155345 fixes; run 23 ran that stage from a fresh clone and stopped on the same setup miss (runs/11). `make signoff` fails in the stage until
   then; `make signoff-1.1` signs off the current release.
 - The 1.2 bench on the patched RTL passes, with its mutants and coverage,
   but it has not run on a 1.2 netlist (gatesim), and the counter clear can
