@@ -72,6 +72,189 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Keep the wires of 1.1
+# Global routing and repair need every net without a wire (the global router
+# skips a net that has one, and the resizer then finds no route for it,
+# RSZ-0074), and the two trials that detached the wires from their nets
+# around them and attached them again stopped on heap corruption. So each
+# wire is saved here as the steps of
+# the wire encoder, and written again before detailed routing into every net
+# whose pins, cells, places and orientations are as they were. The router
+# then routes only the other nets, and the paths of 1.1 keep their wires and
+# their slack. A wire with a turn into a point with a wire extension is not
+# kept: the router reads that turn as a diagonal wire (DRT-1010, run 18), so
+# those nets are routed again. The steps replay a wire exactly: on the routed
+# database of 1.0, every one of 33,313 wires written back had the same
+# opcodes and data as before (runs/11).
+
+# Save a net's wire as a list of encoder steps, or "" when it holds a turn
+# into a point with a wire extension
+# One decoder and one encoder serve every wire: a decoder made and deleted
+# for each wire crashed OpenROAD with heap corruption (signals 6 and 11) in
+# the probes of runs/11, and the two trials before them used one the same way.
+set ::wire_decoder [odb::dbWireDecoder]
+set ::wire_encoder [odb::dbWireEncoder]
+proc wire_steps {wire} {
+  set dec $::wire_decoder
+  $dec begin $wire
+  # The decoder gives no patch rectangle to Tcl, so they are read from the
+  # wire's own opcodes (the rectangle opcode is 14, and its four operands
+  # follow it), in the order that the decoder meets them
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set steps {}
+  set last {}
+  while {1} {
+    set op [$dec next]
+    if {$op in {0 1 2 3 6 7}} {
+      set last {}
+    }
+    switch -- $op {
+      0 { lappend steps [list path [$dec getLayer] [$dec getWireType]] }
+      1 { lappend steps [list junction [$dec getJunctionValue] [$dec getWireType]] }
+      2 { lappend steps [list short [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] }
+      3 { lappend steps [list vwire [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] }
+      4 {
+        lassign [$dec getPoint] x y
+        lappend steps [list point [$dec getJunctionId] $x $y [$dec getProperty]]
+        set last [list [lindex $last end] [list $x $y]]
+        continue
+      }
+      5 {
+        # A turn into a point with an extension: the router reads it as a
+        # diagonal wire (DRT-1010)
+        lassign [$dec getPoint_ext] x y ext
+        if {[llength $last] == 2 &&
+            (([lindex $last 0 0] == [lindex $last 1 0]) != ([lindex $last 1 0] == $x))} {
+          return ""
+        }
+        lappend steps [list pointext [$dec getJunctionId] $x $y $ext [$dec getProperty]]
+        set last [list [lindex $last end] [list $x $y]]
+        continue
+      }
+      6 { lappend steps [list via [$dec getJunctionId] [$dec getVia]] }
+      7 { lappend steps [list techvia [$dec getJunctionId] [$dec getTechVia]] }
+      8 {
+        if {![llength $rects]} {
+          error "wire_steps: more patch rectangles than opcodes"
+        }
+        lappend steps [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 { lappend steps [list iterm [$dec getITerm]] }
+      10 { lappend steps [list bterm [$dec getBTerm]] }
+      11 { lappend steps [list rule [$dec getRule]] }
+      12 { break }
+      default { error "wire_steps: opcode $op" }
+    }
+  }
+  return $steps
+}
+
+# Write saved encoder steps into a new wire of the net; 0 when a step cannot
+# be replayed, and the net is then left without a wire
+proc wire_replay {net steps} {
+  set wire [odb::dbWire_create $net]
+  set enc $::wire_encoder
+  $enc begin $wire
+  set ids [dict create]
+  set n [llength $steps]
+  set ok 1
+  for {set i 0} {$i < $n && $ok} {incr i} {
+    set step [lindex $steps $i]
+    set rule ""
+    if {[lindex $steps [expr {$i + 1}] 0] eq "rule"} {
+      set rule [lindex $steps [expr {$i + 1}] 1]
+    }
+    set kind [lindex $step 0]
+    if {$kind in {junction short vwire}} {
+      if {![dict exists $ids [lindex $step 1]]} {
+        set ok 0
+        break
+      }
+      set junction [dict get $ids [lindex $step 1]]
+    }
+    switch -- $kind {
+      path {
+        lassign $step - layer type
+        if {$rule ne ""} { $enc newPath $layer $type $rule; incr i } else { $enc newPath $layer $type }
+      }
+      junction {
+        set type [lindex $step 2]
+        if {$rule ne ""} { $enc newPath $junction $type $rule; incr i } else { $enc newPath $junction $type }
+      }
+      short {
+        lassign $step - - layer type
+        if {$rule ne ""} { $enc newPathShort $junction $layer $type $rule; incr i } else { $enc newPathShort $junction $layer $type }
+      }
+      vwire {
+        lassign $step - - layer type
+        if {$rule ne ""} { $enc newPathVirtualWire $junction $layer $type $rule; incr i } else { $enc newPathVirtualWire $junction $layer $type }
+      }
+      point {
+        lassign $step - old x y property
+        if {$property != 0} { set ok 0; break }
+        dict set ids $old [$enc addPoint $x $y]
+      }
+      pointext {
+        lassign $step - old x y ext property
+        if {$property != 0} { set ok 0; break }
+        dict set ids $old [$enc addPoint $x $y $ext]
+      }
+      via { dict set ids [lindex $step 1] [$enc addVia [lindex $step 2]] }
+      techvia { dict set ids [lindex $step 1] [$enc addTechVia [lindex $step 2]] }
+      rect { $enc addRect {*}[lrange $step 1 4] }
+      iterm { $enc addITerm [lindex $step 1] }
+      bterm { $enc addBTerm [lindex $step 1] }
+      default { set ok 0 }
+    }
+  }
+  if {$ok} {
+    $enc end
+  } else {
+    $enc clear
+  }
+  if {!$ok} {
+    odb::dbWire_destroy $wire
+  }
+  return $ok
+}
+
+# Pins of a net with their cells' masters, places and orientations
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+set kept_wires [dict create]
+set extended 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set steps [wire_steps $wire]
+  if {$steps eq ""} {
+    incr extended
+    continue
+  }
+  dict set kept_wires [$net getName] [list [net_signature $net] $steps]
+}
+puts "ECO wires: [dict size $kept_wires] saved, $extended with a wire extension left to the router"
 remove_fillers
 
 # Edit the netlist
@@ -937,15 +1120,11 @@ proc legalize_changed {} {
 
 legalize_changed
 
-# Take up every signal wire
-# The router rejects some of its own wires of 1.1 at macro and edge pins when
-# it reads them back from the database (DRT-1010 on eight nets in the first
-# trial), as it did at 1.1, so no old wire is kept. The global router then
-# routes every net, which repair also needs: it reads the new logic from
-# global routes, because placement estimates missed the detours of the
-# crowded register unit and the first two trials routed 1.6 ns worse than
-# they repaired, and a global route of only the new nets leaves the old ones
-# without a route that the resizer can read (RSZ-0074).
+# Take up every signal wire for global routing and repair
+# Both need a global route of every net (see the saved wires above): repair
+# reads the new logic from global routes, because placement estimates missed
+# the detours of the crowded register unit and the first two trials routed
+# 1.6 ns worse than they repaired.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -1049,10 +1228,33 @@ legalize_changed
 global_route -end_incremental
 
 # Break long wires on the low layers with jumpers before detailed routing
-# With every wire routed again, release 1.1's diodes no longer sit where the
-# new routes need them, and run 18 added 148 diodes, 103 of them on nets
-# that the edit did not touch. Jumpers add no cell.
+# Jumpers add no cell; release 1.1's diodes no longer sit where new routes
+# need them (run 18 added 148 diodes, 103 of them on nets that the edit did
+# not touch). This runs on global routes, before the old wires come back,
+# since the antenna repair reads detailed wires once any net has one.
 repair_antennas -jumper_only
+
+# Write back the wires of 1.1 into the nets that the ECO left as they were
+set replayed 0
+set changed_nets 0
+set failed_nets 0
+dict for {name entry} $kept_wires {
+  lassign $entry signature steps
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [net_signature $net] ne $signature} {
+    incr changed_nets
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[wire_replay $net $steps]} {
+    incr replayed
+  } else {
+    incr failed_nets
+  }
+}
+puts "ECO wires: $replayed of 1.1 written back, $changed_nets changed nets and $failed_nets that could not be written back left to the router"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_function_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -1165,13 +1367,14 @@ proc cell_state {inst} {
 
 # Close timing on the extracted wires of the route
 # Repair at global route reads the new carry chains short (run 18 routed
-# 2.551 ns worse), and every wire of 1.1 is routed again, so its paths with
-# little slack can come out a few tens of ps short (run 19: -0.065 ns on an
-# FHT sign bit, whose nets came out 13% longer). Each round shortens delay
-# cells, sizes cells, swaps pins and clones gates on the extraction of the
-# last route, with a margin for what the new route loses (0.2 to 0.35 ns in
-# run 21), and routes again only the nets of cells that changed. A cell of 1.1 that no
-# longer fits gets its old size back in legalization. Buffer removal and
+# 2.551 ns worse), and the nets that the ECO changed, or whose wire of 1.1
+# could not be kept, are routed again, so paths with little slack can come
+# out a few tens of ps short (run 19, which routed every net again: -0.065 ns
+# on an FHT sign bit, whose nets came out 13% longer). Each round shortens
+# delay cells, sizes cells, swaps pins and clones gates on the extraction of
+# the last route, with a margin for what the new route loses (0.2 to 0.35 ns
+# in run 21), and routes again only the nets of cells that changed. A cell of
+# 1.1 that no longer fits gets its old size back in legalization. Buffer removal and
 # buffering are left out: on the routed database the first crashed (signal
 # 11 in rsz::Resizer::stitchTrees) and the second stopped on RSZ-0074.
 for {set round 1} {$round <= 3} {incr round} {
