@@ -82,14 +82,16 @@ foreach inst [$block getInsts] {
 # the wire encoder, and written again before detailed routing into every net
 # whose pins, cells, places and orientations are as they were. The router
 # then routes only the other nets, and the paths of 1.1 keep their wires and
-# their slack. A wire with a turn into a point with a wire extension is not
-# kept: the router reads that turn as a diagonal wire (DRT-1010, run 18), so
-# those nets are routed again. The steps replay a wire exactly: on the routed
+# their slack. A wire with a point with a wire extension is kept only where
+# that point provably continues a straight segment: the router reads a turn
+# into such a point as a diagonal wire (DRT-1010, run 18), and a test for
+# turns alone let 17 such nets through on the 1.1 database (run 24), so
+# the other nets are routed again. The steps replay a wire exactly: on the routed
 # database of 1.0, every one of 33,313 wires written back had the same
 # opcodes and data as before (runs/11).
 
-# Save a net's wire as a list of encoder steps, or "" when it holds a turn
-# into a point with a wire extension
+# Save a net's wire as a list of encoder steps, or "" when it holds a point
+# with a wire extension that does not continue a straight segment
 # One decoder and one encoder serve every wire: a decoder made and deleted
 # for each wire crashed OpenROAD with heap corruption (signals 6 and 11) in
 # the probes of runs/11, and the two trials before them used one the same way.
@@ -109,38 +111,67 @@ proc wire_steps {wire} {
         [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
     }
   }
+  # last holds the path's last two points, and where holds the place of
+  # each junction, so that a point with an extension is kept only where it
+  # provably continues a straight segment of its path
   set steps {}
   set last {}
+  set where [dict create]
   while {1} {
     set op [$dec next]
-    if {$op in {0 1 2 3 6 7}} {
-      set last {}
-    }
     switch -- $op {
-      0 { lappend steps [list path [$dec getLayer] [$dec getWireType]] }
-      1 { lappend steps [list junction [$dec getJunctionValue] [$dec getWireType]] }
-      2 { lappend steps [list short [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] }
-      3 { lappend steps [list vwire [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] }
+      0 {
+        lappend steps [list path [$dec getLayer] [$dec getWireType]]
+        set last {}
+      }
+      1 {
+        set junction [$dec getJunctionValue]
+        lappend steps [list junction $junction [$dec getWireType]]
+        set last [expr {[dict exists $where $junction] ? [list [dict get $where $junction]] : {}}]
+      }
+      2 {
+        lappend steps [list short [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]]
+        set last {}
+      }
+      3 {
+        lappend steps [list vwire [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]]
+        set last {}
+      }
       4 {
         lassign [$dec getPoint] x y
-        lappend steps [list point [$dec getJunctionId] $x $y [$dec getProperty]]
-        set last [list [lindex $last end] [list $x $y]]
-        continue
+        set id [$dec getJunctionId]
+        lappend steps [list point $id $x $y [$dec getProperty]]
+        dict set where $id [list $x $y]
+        set last [lrange [concat $last [list [list $x $y]]] end-1 end]
       }
       5 {
-        # A turn into a point with an extension: the router reads it as a
-        # diagonal wire (DRT-1010)
         lassign [$dec getPoint_ext] x y ext
-        if {[llength $last] == 2 &&
-            (([lindex $last 0 0] == [lindex $last 1 0]) != ([lindex $last 1 0] == $x))} {
+        if {[llength $last] != 2} {
           return ""
         }
-        lappend steps [list pointext [$dec getJunctionId] $x $y $ext [$dec getProperty]]
-        set last [list [lindex $last end] [list $x $y]]
-        continue
+        lassign $last a b
+        set vertical [expr {[lindex $a 0] == [lindex $b 0] && [lindex $b 0] == $x}]
+        set horizontal [expr {[lindex $a 1] == [lindex $b 1] && [lindex $b 1] == $y}]
+        if {!$vertical && !$horizontal} {
+          return ""
+        }
+        set id [$dec getJunctionId]
+        lappend steps [list pointext $id $x $y $ext [$dec getProperty]]
+        dict set where $id [list $x $y]
+        set last [list $b [list $x $y]]
       }
-      6 { lappend steps [list via [$dec getJunctionId] [$dec getVia]] }
-      7 { lappend steps [list techvia [$dec getJunctionId] [$dec getTechVia]] }
+      6 - 7 {
+        set id [$dec getJunctionId]
+        if {$op == 6} {
+          lappend steps [list via $id [$dec getVia]]
+        } else {
+          lappend steps [list techvia $id [$dec getTechVia]]
+        }
+        if {[llength $last]} {
+          dict set where $id [lindex $last end]
+          set last [lrange $last end end]
+        }
+      }
       8 {
         if {![llength $rects]} {
           error "wire_steps: more patch rectangles than opcodes"
