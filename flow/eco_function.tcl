@@ -1266,6 +1266,19 @@ global_route -end_incremental
 repair_antennas -jumper_only
 
 # Write back the wires of 1.1 into the nets that the ECO left as they were
+# The antenna check leaves wires drawn from the global routes on some nets;
+# read as routes, they gave 194,075 violations after three iterations and
+# open nets in run 25. So every wire is taken up first.
+set leftover 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr leftover
+  }
+}
+puts "ECO wires: $leftover wires from the antenna check taken up"
 set replayed 0
 set changed_nets 0
 set failed_nets 0
@@ -1275,9 +1288,6 @@ dict for {name entry} $kept_wires {
   if {$net eq "NULL" || [net_signature $net] ne $signature} {
     incr changed_nets
     continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
   }
   if {[wire_replay $net $steps]} {
     incr replayed
