@@ -26,60 +26,13 @@ set ::clock_tree_built 1
 source $::env(BHD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract and scale the parasitics for each corner as sign-off does
-define_process_corner -ext_model_index 0 X
-set spef_dir [file dirname $::env(BHD_ECO_DB)]
-proc read_corner_spefs {name} {
-  foreach corner {slow_014 slow_013 fast_014 fast_013} {
-    read_spef -corner $corner [file join $::spef_dir ${name}_[string range $corner 0 3].spef]
-  }
-}
-proc read_corner_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal [file join $::spef_dir $name.spef]
-  write_spef $nominal
-  set text [read [set channel [open $nominal]]]
-  close $channel
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    set channel [open [file join $::spef_dir ${name}_$corner.spef] w]
-    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
-    close $channel
-  }
-  read_corner_spefs $name
-}
-
-proc corner_slack {corner delay} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return "none"
-  }
-  set path [lindex $paths 0]
-  return [format "%.3f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-}
-proc report_state {label} {
-  foreach corner {slow_014 fast_014 slow_013 fast_013} {
-    puts "ECO $label $corner setup [corner_slack $corner max]"
-    puts "ECO $label $corner hold [corner_slack $corner min]"
-  }
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-read_corner_parasitics eco_in
-report_state start
-
-# Note every instance, to find what the ECO adds, resizes or removes
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
 # Keep the wires of 1.1
 # Global routing and repair need every net without a wire (the global router
 # skips a net that has one, and the resizer then finds no route for it,
 # RSZ-0074), and the two trials that detached the wires from their nets
 # around them and attached them again stopped on heap corruption. So each
-# wire is saved here as the steps of
-# the wire encoder, and written again before detailed routing into every net
+# wire is saved here, before any extraction, as the steps of the wire
+# encoder, and written again before detailed routing into every net
 # whose pins, cells, places and orientations are as they were. The router
 # then routes only the other nets, and the paths of 1.1 keep their wires and
 # their slack. A wire with a point with a wire extension is kept only where
@@ -90,14 +43,15 @@ foreach inst [$block getInsts] {
 # database of 1.0, every one of 33,313 wires written back had the same
 # opcodes and data as before (runs/11).
 
-# Save a net's wire as a list of encoder steps, or "" when it holds a point
-# with a wire extension that does not continue a straight segment
+# Save a net's wire as a list of encoder steps. With the keep test, a wire
+# that holds a point with a wire extension that does not continue a straight
+# segment gives "" instead.
 # One decoder and one encoder serve every wire: a decoder made and deleted
 # for each wire crashed OpenROAD with heap corruption (signals 6 and 11) in
 # the probes of runs/11, and the two trials before them used one the same way.
 set ::wire_decoder [odb::dbWireDecoder]
 set ::wire_encoder [odb::dbWireEncoder]
-proc wire_steps {wire} {
+proc wire_steps {wire {keep_test 1}} {
   set dec $::wire_decoder
   $dec begin $wire
   # The decoder gives no patch rectangle to Tcl, so they are read from the
@@ -146,14 +100,16 @@ proc wire_steps {wire} {
       }
       5 {
         lassign [$dec getPoint_ext] x y ext
-        if {[llength $last] != 2} {
-          return ""
-        }
-        lassign $last a b
-        set vertical [expr {[lindex $a 0] == [lindex $b 0] && [lindex $b 0] == $x}]
-        set horizontal [expr {[lindex $a 1] == [lindex $b 1] && [lindex $b 1] == $y}]
-        if {!$vertical && !$horizontal} {
-          return ""
+        if {$keep_test} {
+          if {[llength $last] != 2} {
+            return ""
+          }
+          lassign $last a b
+          set vertical [expr {[lindex $a 0] == [lindex $b 0] && [lindex $b 0] == $x}]
+          set horizontal [expr {[lindex $a 1] == [lindex $b 1] && [lindex $b 1] == $y}]
+          if {!$vertical && !$horizontal} {
+            return ""
+          }
         }
         set id [$dec getJunctionId]
         lappend steps [list pointext $id $x $y $ext [$dec getProperty]]
@@ -272,6 +228,64 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# Extract and scale the parasitics for each corner as sign-off does
+define_process_corner -ext_model_index 0 X
+set spef_dir [file dirname $::env(BHD_ECO_DB)]
+proc read_corner_spefs {name} {
+  foreach corner {slow_014 slow_013 fast_014 fast_013} {
+    read_spef -corner $corner [file join $::spef_dir ${name}_[string range $corner 0 3].spef]
+  }
+}
+# Extraction rewrites the wires and drops the router's patch wires (runs/05),
+# so every wire is saved before it and written back after it
+proc read_corner_parasitics {name} {
+  set saved {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      lappend saved $net [wire_steps $wire 0]
+    }
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set failed 0
+  foreach {net steps} $saved {
+    odb::dbWire_destroy [$net getWire]
+    if {![wire_replay $net $steps]} {
+      incr failed
+    }
+  }
+  if {$failed} {
+    error "ECO: $failed wires could not be written back after extraction"
+  }
+  set nominal [file join $::spef_dir $name.spef]
+  write_spef $nominal
+  set text [read [set channel [open $nominal]]]
+  close $channel
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set channel [open [file join $::spef_dir ${name}_$corner.spef] w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+    close $channel
+  }
+  read_corner_spefs $name
+}
+
+proc corner_slack {corner delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return "none"
+  }
+  set path [lindex $paths 0]
+  return [format "%.3f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+proc report_state {label} {
+  foreach corner {slow_014 fast_014 slow_013 fast_013} {
+    puts "ECO $label $corner setup [corner_slack $corner max]"
+    puts "ECO $label $corner hold [corner_slack $corner min]"
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 set kept_wires [dict create]
 set extended 0
 foreach net [$block getNets] {
@@ -286,6 +300,16 @@ foreach net [$block getNets] {
   dict set kept_wires [$net getName] [list [net_signature $net] $steps]
 }
 puts "ECO wires: [dict size $kept_wires] saved, $extended with a wire extension left to the router"
+
+read_corner_parasitics eco_in
+report_state start
+
+# Note every instance, to find what the ECO adds, resizes or removes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 remove_fillers
 
 # Edit the netlist
@@ -1268,7 +1292,8 @@ repair_antennas -jumper_only
 # Write back the wires of 1.1 into the nets that the ECO left as they were
 # The antenna check leaves wires drawn from the global routes on some nets;
 # read as routes, they gave 194,075 violations after three iterations and
-# open nets in run 25. So every wire is taken up first.
+# open nets in run 25 (whose saved wires had also lost their patch wires to
+# the first extraction). So every wire is taken up first.
 set leftover 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
