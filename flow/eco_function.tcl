@@ -114,7 +114,7 @@ proc wire_steps {wire {keep_test 1}} {
         set id [$dec getJunctionId]
         lappend steps [list pointext $id $x $y $ext [$dec getProperty]]
         dict set where $id [list $x $y]
-        set last [list $b [list $x $y]]
+        set last [lrange [concat $last [list [list $x $y]]] end-1 end]
       }
       6 - 7 {
         set id [$dec getJunctionId]
