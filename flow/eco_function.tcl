@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 # their slack. A wire with a point with a wire extension is kept only where
 # that point provably continues a straight segment: the router reads a turn
 # into such a point as a diagonal wire (DRT-1010, run 18), and a test for
-# turns alone let 17 such nets through on the 1.1 database (run 24), so
+# turns alone let 25 such nets through on the 1.1 database (run 24), so
 # the other nets are routed again. The steps replay a wire exactly: on the routed
 # database of 1.0, every one of 33,313 wires written back had the same
 # opcodes and data as before (runs/11).
