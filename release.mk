@@ -60,12 +60,17 @@ eco-diff: eco-synth synth
 	done
 
 # Time every mode's own constraints at both corners and both Liberty
-# revisions, and fail on any negative endpoint
+# revisions, and fail on any negative endpoint. STDCELL_LIB_DIR picks the
+# revision (checks.mk exports the platform's 0.1.3 by default), and the
+# summary must name the revision that the pass is for.
 ECO_TIMING = for revision in 0.1.3 0.1.4; do \
 	  echo "eco timing $(1): Liberty $$revision"; \
+	  STDCELL_LIB_DIR=$$( [ $$revision = 0.1.4 ] && echo $(BHD_KIT_LIB_DIR) || echo $(STDCELL_LIB_DIR) ) \
 	  $(REPORTS_PYTHON) scripts/timing_modes.py --db $(2)/6_final.odb --spef-slow $(2)/eco_out_slow.spef \
 	    --spef-fast $(2)/eco_out_fast.spef --work build/reports/eco12_$(1)/$$revision --jobs 8 --fail-negative \
 	    || exit 1; \
+	  grep -q "(revision $$revision)" build/reports/eco12_$(1)/$$revision/summary.txt \
+	    || { echo "eco timing $(1): the summary does not name Liberty $$revision"; exit 1; }; \
 	done
 
 eco-timing-before: eco-liberty
