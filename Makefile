@@ -75,13 +75,14 @@ OWN_SPEF    ?= build/signoff/bhd/parasitics/slow_1p08V_125C.spef
 OWN_WORK    ?= build/checks
 OWN_CHAINS  ?= $(CHAIN_ORDER)
 OWN_DESIGN  ?=
+OWN_BENCH   ?=
 
 own-final:
 	status=0; \
 	for target in "scan-chains DB=$(OWN_RESULTS)/6_final.odb" \
 	  "scan-shift NETLIST=$(OWN_RESULTS)/6_final.v SCAN_CHAINS=$(OWN_CHAINS)" \
 	  "bist-netlist NETLIST=$(OWN_RESULTS)/6_final.v" "reset-x NETLIST=$(OWN_RESULTS)/6_final.v RESET_X_DESIGN=$(OWN_DESIGN)" \
-	  "idle-power NETLIST=$(OWN_RESULTS)/6_final.v SPEF=$(OWN_SPEF)" "hold-area DB=$(OWN_RESULTS)/6_final.odb" \
+	  "idle-power NETLIST=$(OWN_RESULTS)/6_final.v SPEF=$(OWN_SPEF) IDLE_POWER_BENCH=$(OWN_BENCH)" "hold-area DB=$(OWN_RESULTS)/6_final.odb" \
 	  "clock-report DB=$(OWN_RESULTS)/6_final.odb" "lockup-proof NETLIST=$(OWN_RESULTS)/6_final.v"; do \
 	  echo "own check: $$target"; \
 	  $(MAKE) --no-print-directory $$target CHECKS_WORK=$(OWN_WORK) || status=1; \
@@ -104,7 +105,7 @@ signoff: eco-function
 	cat build/signoff/bhd-r12-lib013.log; \
 	$(MAKE) --no-print-directory own-final OWN_RESULTS=$(R12_RESULTS) OWN_WORK=build/checks/r12 \
 	  OWN_SPEF=build/signoff/bhd-r12/parasitics/slow_1p08V_125C.spef STDCELL_LIB_DIR=$(KIT_LIB_DIR) \
-	  OWN_CHAINS=$(R12_RESULTS)/scan_chains.txt OWN_DESIGN=$(R12_SRC)/design.json || status=1; \
+	  OWN_CHAINS=$(R12_RESULTS)/scan_chains.txt OWN_DESIGN=$(R12_SRC)/design.json OWN_BENCH=$(R12_SRC)/tb || status=1; \
 	for revision in 0.1.3 0.1.4; do \
 	  echo "own check: port-hold at Liberty $$revision"; \
 	  $(MAKE) --no-print-directory port-hold FINAL_DB=$(R12_RESULTS)/6_final.odb \

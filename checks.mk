@@ -36,10 +36,12 @@ reset-x:
 # Standard-cell power in unsearched dwells against full load, at most 15%.
 # POWER_DB takes the netlist from a database and its parasitics from placement
 # or SPEF. IDLE_POWER_FAULT=open-gates holds every clock gate open in the idle window.
+# IDLE_POWER_BENCH is the folder of the bench, by default tb/ (release 1.2: the
+# patched copy's tb/, whose ID and IDCODE are those of 1.2).
 idle-power:
 	$(CHECKS_PYTHON) scripts/idle_power.py --netlist $(NETLIST) --work $(CHECKS_WORK)/power \
 	  $(if $(POWER_DB),--db $(POWER_DB)) $(if $(SPEF),--spef $(SPEF)) \
-	  $(if $(IDLE_POWER_FAULT),--fault $(IDLE_POWER_FAULT))
+	  $(if $(IDLE_POWER_FAULT),--fault $(IDLE_POWER_FAULT)) $(if $(IDLE_POWER_BENCH),--bench $(IDLE_POWER_BENCH))
 
 # Hold buffers under 8% of standard-cell area, on a database with a built tree
 hold-area:

@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/checks/power"))
     parser.add_argument("--fault", choices=["open-gates"], help="hold every clock gate open in the idle window")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bench", default=str(ROOT / "tb"),
+                        help="folder of bhd_tb.sv and its includes (the patched copy's tb/ for release 1.2)")
     args = parser.parse_args()
 
     check = Check("idle-power")
@@ -138,12 +140,15 @@ def main():
     include = work / "power_faults.svh"
     if not include.is_file() or include.read_text() != "\n".join(forces):
         include.write_text("\n".join(forces))
+    bench = pathlib.Path(args.bench).absolute()
+    check.need_file(bench / "bhd_tb.sv", "bench")
+    check.step(f"bench {bench / 'bhd_tb.sv'}")
     cells = liberty_cell_models(check, work)
     command = ["verilator", "--binary", "--timing", "-j", args.jobs, "--build-jobs", args.jobs,
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-DFUNCTIONAL",
                "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
-               "-I" + str(ROOT / "tb"), "-I" + str(work), "--Mdir", work / "obj", "-o", "power_sim",
-               ROOT / "tb/bhd_tb.sv", ROOT / "scripts/power_window.sv", netlist,
+               "-I" + str(bench), "-I" + str(work), "--Mdir", work / "obj", "-o", "power_sim",
+               bench / "bhd_tb.sv", ROOT / "scripts/power_window.sv", netlist,
                "-v", cells, "-v", ROOT / "scripts/clock_gate_cells.v"]
     for model in sram_models(check):
         command += ["-v", model]
