@@ -8,10 +8,14 @@ eco/r12_bench.patch, which ``make eco-copy`` applies to a copy in
 build/r12/src, and the layout change is the stage ``make eco-function``
 (flow/eco_function.tcl). The specification gives the method (Releases, ECO
 method). This record covers the development of the stage on the release 1.1
-database of run 16 (a copy of its build folder). Release 1.2 has not been
-released, and no run of the stage has yet passed its own timing check. The
-best and last, run 22, missed setup by 0.048 ns at the slow corner with
-0.1.4, on an FHT path of 1.1 whose wires were routed again.
+database of run 16 (a copy of its build folder) and of this record's later
+rebuilds. Runs 17 to 23 routed every wire of 1.1 again and missed setup at
+the slow corner with 0.1.4 (at best by 0.048 ns, run 22, on an FHT path of
+1.1). Run 27 (93f01e7) writes the wires of 1.1 back into every net that the
+ECO left as it was, passed its own timing check, and both 1.2 sign-off
+configurations gave SIGNOFF PASS on its database. One project check, the
+lockup-latch distance of scan-chains, fails on it, so release 1.2 is not
+released.
 
 The patch
 ---------
@@ -399,3 +403,188 @@ stage. What was not tried: keeping the wires without detaching them (the
 global router and the resizer then see routed nets), or deleting only the
 changed nets' wires after the first full route of run 23's method, each of
 which needs a trial of about 75 minutes.
+
+Runs 24 to 27 (wires of 1.1 written back)
+------------------------------------------
+
+The last miss came from routing every wire of 1.1 again, and trials 11 and
+12 could not keep them. Probes outside the stage (not committed; each on a
+copy of a routed database, from an OpenROAD session of the flow's
+environment) found why and tried the method that replaced detaching:
+
+- A wire decoder made and deleted for each wire from Tcl crashed OpenROAD
+  (signal 11 in one probe, ``malloc(): unaligned tcache chunk detected`` in
+  the other). One decoder and one encoder for all wires ran through every
+  net. Trials 11 and 12 had made a decoder per wire in the same way.
+- Each wire saved as the steps of the wire encoder, every wire taken up, a
+  full global route, and the steps written back: on the routed database of
+  release 1.0 (base/5_route.odb of this session's rebuild), the opcodes and
+  data of every wire written back equalled the original, for 31,613 wires
+  when every wire with an extended point was left out, and for 33,313 when
+  only those with a turn into an extended point were. Detailed routing of
+  the rest then ended with no violation (614 s on 4 threads and 710 s on 3),
+  without DRT-1010.
+- On the 1.1 database, with only wires whose extended points continue a
+  straight segment kept (31,795 kept, 2,320 left to the router), the first
+  iteration of detailed routing gave 2,099 violations and no DRT-1010. The
+  probe was stopped in the second iteration.
+- The decoder gives no patch rectangle to Tcl, so the stage reads them from
+  the wire's opcodes. After ``repair_antennas -jumper_only`` on global
+  routes, no net of 1.1 had a wire left (0 of 34,246).
+
+The runs of the stage on the 1.1 database of this session's rebuild
+(``make eco-function``, or its GDS rule and ``make eco-timing-after``):
+
+- Run 24, b48bc42: wires with a turn into an extended point were routed
+  again, the rest kept (32,475 written back). The router stopped on
+  DRT-1010 on 25 nets of 1.1 that the turn test had let through, at macro
+  edges on the east and west sides.
+- Run 25, d315ef8: a wire with an extended point kept only where the point
+  provably continues a straight segment (30,908 written back). Detailed
+  routing ended after three iterations at 194,075 violations (70,480 Metal2
+  minimum-area markers, 80,296 Metal3 shorts) and stopped on DRT-0206 with
+  3,702 open nets, all of them nets whose wires had been written back. The
+  wires had been saved after the stage's first extraction, which rewrites
+  wires and drops the router's patch wires (runs/05).
+- Run 26 is a fresh clone of b48bc42 with an empty build folder, started at
+  17:38 as a release run. It rebuilt 1.0 and 1.1 (the 1.1 stage ended at
+  setup +0.061 ns and hold +0.026 ns, as in run 16), and its 1.2 stage
+  stopped on DRT-1010 as run 24 did. The clone had been moved on to d315ef8
+  and 850388a during the run, but the flow copies its scripts into the build
+  folder once, at the start of a make, so the stage ran the script of
+  b48bc42.
+- Run 27, 93f01e7: every wire is saved before any extraction, and each
+  extraction is bracketed by a save and a write-back of every wire. The
+  stage passed its own check on the extraction of its final route.
+
+Run 27's stage lines:
+
+.. code-block:: text
+
+   ECO wires: 31795 saved, 2320 with a wire extension left to the router
+   ECO start slow_014 setup 0.034 u_capture.half_threshold[5]$_DFFE_PN0P_/D
+   ECO nets: 33531 wires taken up
+   ECO wires: 0 wires from the antenna check taken up
+   ECO wires: 30908 of 1.1 written back, 887 changed nets and 0 that could not be written back left to the router
+   ECO routed 1 slow_014 setup -0.411 u_regs.detect_count_q[14]$_DFFE_PN0P_/D
+   ECO close: 3 of 3 delay cells shortened
+   ECO close: 1 drivers of slew or capacitance misses upsized
+   ECO close round 1: 31 cells resized, moved or swapped, 76 nets routed again
+   ECO cells: 954 added or resized, 584 removed
+   ECO end slow_014 setup 0.091 gen_engine[0].u_engine.u_fht.g_magnitude[9].sign_q$_DFF_PN0_/D
+   ECO end fast_014 hold 0.041 u_plan.u_plan_sram_0.u_macro/A_DIN[9]
+   ECO end slow_013 setup 0.164 tdo
+   ECO end: 0 slew and 0 capacitance misses, setup 0.091 ns, hold 0.041 ns
+
+The first route of the new logic lost 0.411 ns against repair's global
+routes on the DETECTS counter, as in runs 21 to 23, and one closing round
+recovered it. The FHT paths of 1.1 kept their wires and now lead at
++0.091 ns (+0.061 ns at 1.1 in run 16). Detailed routing took 94 jumpers
+for 75 nets before it, 26 diodes after the first route and 1 after the
+closing round's route. The stage ran from 19:41 to 20:21 on 8 threads.
+
+The timing check of the stage (``make eco-timing-before`` and
+``eco-timing-after``) timed both passes with the platform's 0.1.3 until
+commit 341e339: checks.mk exports the platform's Liberty folder by default,
+and the loop named the revision only in its output folder. The 0.1.4 pass
+now reads the kit's folder, and the make rule fails when a summary does not
+name the revision of its pass (it fails on the old 0.1.4 summary of run
+27). Run again after the change, on the databases of this session:
+
+========================= ============= ============= ============= =============
+Worst slack (ns)          1.1, 0.1.3    1.1, 0.1.4    1.2, 0.1.3    1.2, 0.1.4
+========================= ============= ============= ============= =============
+func setup, slow          +0.317        +0.061        +0.462        +0.091
+shift setup, slow (tdo)   +0.162        +0.157        +0.150        +0.146
+func hold, fast           +0.052        +0.026        +0.067        +0.041
+========================= ============= ============= ============= =============
+
+Each pass covers func, shift, capture, mbist and tap at the slow and fast
+corners, on the stage's extraction scaled by 1.12 and 0.88, and found no
+negative endpoint.
+
+Sign-off of run 27
+------------------
+
+Both configurations ran side by side on run 27's database with
+``--record`` (-j 7 each, 20:21 to 21:20), which wrote their rows of
+runs/signoff.csv (23 figures each):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 234 s
+   PASS  frozen       6 of 6 items passed, 448 s
+   PASS  bench        16 of 16 items passed, 536 s
+   PASS  electrical   46 of 46 items passed, 832 s
+   PASS  slack        105 of 105 items passed, 848 s
+   PASS  clocks       55 of 55 items passed, 1180 s
+   PASS  gatesim      22 of 22 items passed, 1255 s
+   PASS  lvs          12 of 12 items passed, 1634 s
+   PASS  mutants      2 of 2 items passed, 2278 s
+   PASS  rtl          7 of 7 items passed, 2301 s
+   PASS  drc          3 of 3 items passed, 2954 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bhd-r12: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   SIGNOFF PASS bhd-r12-lib013: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures of bhd-r12 (0.1.4): setup +0.091 ns (func, slow, into
+gen_engine[0].u_engine.u_fht.g_magnitude[9].sign_q); hold +0.041 ns (func,
+fast, plan macro P0 A_DIN[9]); tdo +0.146 ns in shift; core_clk port
+registers 0.233 ns from the mean arrival; clock-pin slew 104.2 ps at the
+typical corner; worst SRAM pin slew 0.558 ns against 0.595; IR drop 0.334%
+(VDD) and 0.317% (VSS) at 38.76 mW; equiv 3,544 of 3,544 registers; rtl
+3,741 of 3,747 (the six FHT square-root points on 20,000 random cycles, as
+at 1.0); bench 16 of 16 and gatesim 22 of 22 on the patched bench; mutants
+27 of 30 and 20 of 20; coverage 99.31% of lines and 95.44% of branches;
+frozen: no change of ports, pins, pin order, outline or clock tree; goals:
+918 cells added (at most 1,000), 584 removed (at most 800), none moved. At
+0.1.3 (bhd-r12-lib013): setup +0.462 ns, hold +0.067 ns, tdo +0.150 ns,
+core_clk port registers 0.233 ns, clock-pin slew 103.1 ps, IR 0.329% (VDD).
+The plain ``make signoff``, whose record check compares with these rows,
+was not run on run 27's database in this session.
+
+The project's checks on run 27's netlist and database (``make own-final``
+with the kit's 0.1.4, the signoff's SPEF, the stage's chain order and the
+patched design), then ``make port-hold`` at both revisions:
+
+.. code-block:: text
+
+   scan-chains: FAIL (1 problem(s): chain 7: lockup latch scan_lockup_eco12_12 is 38.5 um from u_regs.report_count_q\[0\]$_DFFE_PN0P_, over 20 um)
+   scan-chains: chains of 439 to 440 flip-flops (0.23% against 1%), 155 lockup latches
+   scan-shift: SHIFT PASS
+   bist-netlist: MBIST_STATUS 000003ff (APB), 000103ff (APB, M2 fault), TAP snapshot 0003ff
+   reset-x: RESET-X 0 of 750 samples with an unknown control output or enable
+   idle-power: FAIL (1 problem(s): the workload run did not pass on the netlist)
+   hold-area: 867 hold buffers, 13809.4 um2 of 535991.9 um2 of standard cells, 2.58% against under 8%
+   clock-report: PASS
+   lockup-proof: latches 155; SCD sinks 155; other sinks 0; SCE traces 155 of 155; modes 4 applying the exception of 5 read
+   PORT-HOLD PASS (worst +0.119 ns at scan_in[2] in func fast, minimum +0.050 ns, revision 0.1.3 at fast)
+   PORT-HOLD PASS (worst +0.089 ns at scan_in[2] in func fast, minimum +0.050 ns, revision 0.1.4 at fast)
+
+The idle-power check ran the checkout's bench of 1.0 on the 1.2 netlist,
+which stops at start-up on the new ID (``ID read 42484402 from 000, expected
+42484401``). Commit 7f3debf gives the check its bench folder as an input,
+and ``make signoff`` now passes it the patched copy's tb/. Run again so on
+run 27's netlist:
+
+.. code-block:: text
+
+   idle-power: standard-cell power idle 2.616 mW, full load 29.607 mW, ratio 8.83% against at most 15% (slow_1p08V_125C, standard cells revision 0.1.4)
+   idle-power: PASS
+
+The scan-chains miss stands. The stage puts each new lockup latch at the
+place of its launching flip-flop when it stitches the chain, and
+legalization then left scan_lockup_eco12_12 at (663.36, 387.45) and
+u_regs.report_count_q[0], a new counter register, at (645.36, 345.87). Shift
+timing passes in sign-off and in the stage's check, so the miss is one of
+placement against the project's own 20 um rule, not of slack. A fix needs
+the stage to place the latch after its flip-flop is legalized, and a new
+run of the stage and of both sign-offs; it was not made in this session.
+The chain order of 1.2 (``make chain-order``) stops on the same check, so
+doc/scan_chains.csv still gives 1.1.
+
+Not run on 1.2 yet: ``make handoff`` (views and read-back),
+``make timing-reports``, ``make ir-reports``, ``make read-paths``, and the
+release run of one ``make signoff`` from a fresh clone.

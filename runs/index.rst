@@ -48,6 +48,14 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      (trial 10)
 23   function ECO   26be81f   -0.049   -        +0.023   0         0     -           -       11_function_eco.rst
      (fresh clone)
+24   function ECO   b48bc42   -        -        -        0         -     -           -       11_function_eco.rst
+     (DRT-1010)
+25   function ECO   d315ef8   -        -        -        0         -     -           -       11_function_eco.rst
+     (open nets)
+26   fresh clone    b48bc42   -        -        -        0         -     -           -       11_function_eco.rst
+     to 1.2 stage
+27   function ECO,  93f01e7   +0.091   0.00     +0.041   0         0     535,992     50.83%  11_function_eco.rst
+     signed off
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -90,4 +98,7 @@ but two swapped gates kept their old wires, and the timing check after the
 stage stopped on drivers without parasitics, so it has no valid slack. Run 23 is a fresh clone of 26be81f taken through 1.0 and 1.1 into the
 1.2 stage, which stopped on its own check as run 22 did. Trials 11 and 12,
 which kept the wires of 1.1, stopped with a heap error before routing and
-have no row.
+have no row. Runs 24 and 25 stopped in detailed routing, on DRT-1010 and on open
+nets, and run 26 is a fresh clone whose 1.2 stage stopped as run 24 did.
+Run 27 is the stage that writes back the wires of 1.1, signed off in both
+configurations with ``--record``; its slack is that of sign-off at 0.1.4.

@@ -17,15 +17,16 @@ the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
 
 **Status: release 1.1, signed off at both standard-cell Liberty revisions.
-Release 1.2 is in development and not signed off.** Release 1.1 is commit
-edefdd2. One `make signoff` of that commit from a fresh clone with an empty
-build folder (run 16, runs/10) rebuilt the release 1.0 database, ran the
-Liberty ECO on it, and gave SIGNOFF PASS in both sign-off configurations:
-bhd-r11 (signoff/bhd_r11.toml, the kit's Liberty 0.1.4, with a frozen table
-against 1.0) and bhd-r11-lib013 (signoff/bhd.toml pointed at the same
-database, the flow platform's 0.1.3), each with its record check comparing
-all 25 figures. Every project check passed on the final netlist and
-database, and so did `make port-hold` at both revisions. Release 1.0 is
+Release 1.2 is built and passes both of its sign-off configurations, but
+one project check fails on it, so it is not released.** Release 1.1 is
+commit edefdd2. One `make signoff` of that commit from a fresh clone with an
+empty build folder (run 16, runs/10) rebuilt the release 1.0 database, ran
+the Liberty ECO on it, and gave SIGNOFF PASS in both sign-off
+configurations: bhd-r11 (signoff/bhd_r11.toml, the kit's Liberty 0.1.4, with
+a frozen table against 1.0) and bhd-r11-lib013 (signoff/bhd.toml pointed at
+the same database, the flow platform's 0.1.3), each with its record check
+comparing all 25 figures. Every project check passed on the final netlist
+and database, and so did `make port-hold` at both revisions. Release 1.0 is
 commit 57bfed5 (run 13, runs/08), closed against 0.1.3 only. `make
 signoff-1.1` and `make signoff-1.0` build and sign off those releases as
 released.
@@ -35,54 +36,60 @@ version as a functional ECO on the 1.1 database (runs/11). The RTL and bench
 patches in eco/ pass the bench, mutants and coverage on the patched copy,
 and the counter unit test passes, in CI. The ECO stage
 (`make eco-function`) makes the edit, the scan stitching (chains of 439 and
-440 flip-flops, 12 new lockup latches) and the layout, with closing rounds
-on the extraction of each route, but no run has yet met setup after routing
-(best -0.048 ns at the slow corner with 0.1.4, run 22, and -0.049 ns in run 23 from a fresh clone, on an FHT path of 1.1
-whose wires were routed again), so `make signoff`, which now builds and signs off 1.2, fails in the
-stage. The 1.2 database, its sign-off, its own checks and its views do not
-exist yet (signoff/pending).
+440 flip-flops, 12 new lockup latches) and the layout, writes the wires of
+1.1 back into every net that the edit left as it was, and routes the rest.
+Run 27 (93f01e7) passed the stage's own timing check, and both
+configurations gave SIGNOFF PASS on its database with `--record`: bhd-r12
+(signoff/bhd_r12.toml, 0.1.4, frozen table against 1.1) and bhd-r12-lib013
+(0.1.3). The project's checks passed on it except scan-chains: one new
+lockup latch stands 38.5 um from its launching flip-flop, over the
+project's 20 um (signoff/pending). The hand-off views, timing and IR reports
+and chain order of 1.2, the plain `make signoff` with its record check, and
+a release run from a fresh clone have not been run.
 
 ## Targets and results
 
-The 1.1 figures are from run 16, the release run of commit edefdd2, and the
+The 1.2 figures are from run 27's database (stage of 93f01e7), its two
+sign-off runs with `--record` and the project's checks on it (runs/11). The
+1.1 figures are from run 16, the release run of commit edefdd2, and the
 reports made on its database. Where the two Liberty revisions differ, 0.1.4
 comes first. The 1.0 figures are from run 13, the release run of commit
 57bfed5, at revision 0.1.3.
 
-| Target | Limit | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
-|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
-| Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
-| Instances at first synthesis | nearest 32,000 | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
-| Bench on RTL and both netlists | every run passes | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
-| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | same | signoff mutants |
-| Coverage, lines and branches | 90% | 99.30%, 95.38% | same | signoff coverage |
-| Equivalence, final netlist | proved | synthesized and RTL (6 of 13,230 points by 20,000 random cycles) | same | signoff equiv, rtl |
-| Starting utilization | 47% | 46.29% (runs/02, bae4527); 50.66% final | 50.64% final | runs/02, signoff placement |
-| South pin window | at least 110 um | 284.66 um | same | floorplan check in CI |
-| Setup in every mode, extracted, 5% OCV | 0 ns | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
-| Hold in every mode, slow and fast | 0 ns | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
-| Hold from scan_in, tdi and tms, fast | +0.050 ns (1.1) | +0.112 ns (scan_in[3]); +0.135 ns (tdi) | +0.014 ns (scan_in[6]) | make port-hold |
-| core_clk port registers from mean arrival | at most 0.5 ns | 0.265 ns | 0.265 ns | signoff clocks |
-| Clock-pin slew, typical corner | at most 150 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
-| Static IR drop per rail, search | 1.6% at search power | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
-| DRC (main and extra rules), LVS | no marker | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
-| Idle standard-cell power | at most 15% of full load | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
-| Longest chain against shortest | within 1% | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
-| Scan shift, every chain, final netlist | pass | passes, 8 chains, 8,000 bits | same | make scan-shift |
-| Hold buffers | under 8% of cell area | 2.61% (868 cells, of which 27 from the Liberty ECO; the check of edefdd2 missed those 27 and gave 2.53%) | 2.53% (841 cells) | make hold-area |
-| Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
-| Control outputs known after reset | no X | none unknown, RTL and final netlist | same | make reset-x |
-| Lockup-latch exception outside shift | proved | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
-| SRAM read-path slack, func, slow | 0 ns | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
+| Target | Limit | Release 1.2 (run 27, not released) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
+|---|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 and at 0.1.3 (30 passed each), `--record`; record compare not run | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
+| Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
+| Instances at first synthesis | nearest 32,000 | not applicable (ECO) | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
+| Bench on RTL and both netlists | every run passes | 16 of 16 (patched bench); gatesim 22 of 22 | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
+| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 95% (19 of 20) | same | signoff mutants |
+| Coverage, lines and branches | 90% | 99.31%, 95.44% | 99.30%, 95.38% | same | signoff coverage |
+| Equivalence, final netlist | proved | synthesized (3,544 of 3,544 registers) and RTL (6 of 13,338 points by 20,000 random cycles) | synthesized and RTL (6 of 13,230 points by 20,000 random cycles) | same | signoff equiv, rtl |
+| Starting utilization | 47% | 50.83% final | 46.29% (runs/02, bae4527); 50.66% final | 50.64% final | runs/02, signoff placement |
+| South pin window | at least 110 um | same (pins frozen) | 284.66 um | same | floorplan check in CI |
+| Setup in every mode, extracted, 5% OCV | 0 ns | +0.091 ns (func, FHT magnitude); +0.146 ns (tdo, shift) | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
+| Hold in every mode, slow and fast | 0 ns | +0.041 ns (fast, plan macro P0 A_DIN[9]); +0.067 ns | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
+| Hold from scan_in, tdi and tms, fast | +0.050 ns (1.1) | +0.089 ns (scan_in[2]); +0.119 ns | +0.112 ns (scan_in[3]); +0.135 ns (tdi) | +0.014 ns (scan_in[6]) | make port-hold |
+| core_clk port registers from mean arrival | at most 0.5 ns | 0.233 ns | 0.265 ns | 0.265 ns | signoff clocks |
+| Clock-pin slew, typical corner | at most 150 ps | 104.2 ps; 103.1 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.558 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
+| Static IR drop per rail, search | 1.6% at search power | 0.334% (3.61 mV) at 38.76 mW; 0.329% | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | not run | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
+| Idle standard-cell power | at most 15% of full load | 8.83% (2.616 of 29.607 mW, run again with the patched bench) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
+| Longest chain against shortest | within 1% | 0.23% (439 and 440 flops, 155 lockup latches); **fails** on one latch 38.5 um from its flip-flop | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
+| Scan shift, every chain, final netlist | pass | passes, 8 chains | passes, 8 chains, 8,000 bits | same | make scan-shift |
+| Hold buffers | under 8% of cell area | 2.58% (867 cells) | 2.61% (868 cells, of which 27 from the Liberty ECO; the check of edefdd2 missed those 27 and gave 2.53%) | 2.53% (841 cells) | make hold-area |
+| Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
+| Control outputs known after reset | no X | none unknown, RTL and final netlist | none unknown, RTL and final netlist | same | make reset-x |
+| Lockup-latch exception outside shift | proved | 155 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
+| SRAM read-path slack, func, slow | 0 ns | not run | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
 `make handoff` writes the views of the current release for the chip top
 from its final database into build/handoff and reads each one back (runs/07).
-It now points at release 1.2, whose database does not exist yet, and
+It now points at release 1.2 (its views were not written yet), and
 `make handoff-1.1` and `make handoff-1.0` write the views of those releases
 (each built and read back once this session, runs/11): GDS,
 DEF, the scan-stitched netlist, a LEF abstract, Liberty timing models for
@@ -150,22 +157,29 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 
 ## Open items
 
-signoff/pending holds one row of the project's own (eco-function). What is
-open, and what the runs did not check:
+signoff/pending holds one row of the project's own (scan-chains-r12). What
+is open, and what the runs did not check:
 
-- Release 1.2 is not built. Its ECO stage leaves setup short at the slow
-  corner with 0.1.4 (-0.048 ns at best, run 22, at FHT registers of 1.1
-  whose wires were routed again), so the stage stops after writing its
-  database, and the 1.2 sign-off, the project's checks on its netlist, its
-  views, timing and IR reports and its chain order do not exist. A
-  diagnostic sign-off of run 21's database passed every check but slack,
-  record and one electrical item (rpt_ready joined new gates without a
-  buffer), which a155345 fixes; run 23 ran that stage from a fresh clone and stopped on the same setup miss (runs/11). `make signoff` fails in the stage until
-  then; `make signoff-1.1` signs off the current release.
-- The 1.2 bench on the patched RTL passes, with its mutants and coverage,
-  but it has not run on a 1.2 netlist (gatesim), and the counter clear can
-  be placed only to within a core cycle at the ports; the register-unit
-  test places it exactly.
+- Release 1.2 fails the project's scan-chains check: lockup latch
+  scan_lockup_eco12_12 stands 38.5 um from its launching flip-flop
+  u_regs.report_count_q[0], over the project's 20 um. The stage places a new
+  latch where its flip-flop stood before legalization; the fix is to place it
+  after, which needs another run of the stage and of both sign-offs. For
+  the same reason `make chain-order` stops on 1.2, and doc/scan_chains.csv
+  gives 1.1. `make signoff` fails on this check until then.
+- On 1.2, the plain `make signoff` (whose record check compares with the new
+  rows), `make handoff`, `make timing-reports`, `make ir-reports`,
+  `make read-paths` and a release run from a fresh clone were not run. The
+  one fresh-clone run of this work (run 26) ran a stage script that was
+  later replaced, because the flow copies its scripts into the build folder
+  once, at the start of a make.
+- The stage writes back the wires of 1.1 only where a wire with an extended
+  point provably continues a straight segment; 2,320 nets of 1.1 are routed
+  again for that reason alone (the router misreads a turn into such a point,
+  DRT-1010).
+- The 1.2 bench passes on the RTL and on both 1.2 netlists (gatesim), but
+  the counter clear can be placed only to within a core cycle at the ports;
+  the register-unit test places it exactly.
 - The rtl check proves all but 6 of 13,230 compare points (FHT square root),
   which rest on 20,000 random cycles. A kept carry-save tree in the RTL proved
   them in a trial, but it is an RTL change after the freeze (runs/06).
