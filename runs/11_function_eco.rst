@@ -585,6 +585,23 @@ run of the stage and of both sign-offs; it was not made in this session.
 The chain order of 1.2 (``make chain-order``) stops on the same check, so
 doc/scan_chains.csv still gives 1.1.
 
-Not run on 1.2 yet: ``make handoff`` (views and read-back),
-``make timing-reports``, ``make ir-reports``, ``make read-paths``, and the
-release run of one ``make signoff`` from a fresh clone.
+Reports and views of run 27's database, made after the sign-off runs with
+their SPEF files:
+
+- ``make timing-reports`` at 0.1.4 and at 0.1.3 (excerpts in
+  runs/timing/1.2-0.1.4 and 1.2-0.1.3): func setup +0.091 ns and +0.462 ns,
+  shift tdo +0.146 ns and +0.150 ns, fast hold +0.041 ns and +0.067 ns, as
+  sign-off gives.
+- ``make read-paths`` at 0.1.4: every SRAM read path met, the least at
+  metric bank M1 (+1.056 ns), the plan copies at +2.422 ns. The run noted
+  131 of 34,582 drivers without parasitics, as the hand-off extraction did
+  (131 unannotated); they were not looked into.
+- ``make handoff``: the views at 0.1.4 in build/handoff and at 0.1.3 in
+  build/handoff_lib013 (GDS, DEF, netlist, LEF, SPEF at both corners, five
+  SDC, func and shift models at both corners), each read back
+  (handoff-readback: PASS, twice).
+
+Not run on 1.2 yet: ``make ir-reports`` (IR of shift, capture and MBIST),
+``make chain-order`` (it stops on the scan-chains miss), the plain ``make
+signoff`` whose record check compares with the new rows, and the release
+run of one ``make signoff`` from a fresh clone.

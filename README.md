@@ -43,9 +43,11 @@ configurations gave SIGNOFF PASS on its database with `--record`: bhd-r12
 (signoff/bhd_r12.toml, 0.1.4, frozen table against 1.1) and bhd-r12-lib013
 (0.1.3). The project's checks passed on it except scan-chains: one new
 lockup latch stands 38.5 um from its launching flip-flop, over the
-project's 20 um (signoff/pending). The hand-off views, timing and IR reports
-and chain order of 1.2, the plain `make signoff` with its record check, and
-a release run from a fresh clone have not been run.
+project's 20 um (signoff/pending). The hand-off views of 1.2 were written
+and read back at both revisions, and its timing and read-path reports made;
+its IR reports of the test modes and chain order, the plain `make signoff`
+with its record check, and a release run from a fresh clone have not been
+run.
 
 ## Targets and results
 
@@ -83,13 +85,13 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
 | Control outputs known after reset | no X | none unknown, RTL and final netlist | none unknown, RTL and final netlist | same | make reset-x |
 | Lockup-latch exception outside shift | proved | 155 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
-| SRAM read-path slack, func, slow | 0 ns | not run | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
+| SRAM read-path slack, func, slow | 0 ns | +1.056 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
 `make handoff` writes the views of the current release for the chip top
 from its final database into build/handoff and reads each one back (runs/07).
-It now points at release 1.2 (its views were not written yet), and
+It now points at release 1.2 (written and read back once, runs/11), and
 `make handoff-1.1` and `make handoff-1.0` write the views of those releases
 (each built and read back once this session, runs/11): GDS,
 DEF, the scan-stitched netlist, a LEF abstract, Liberty timing models for
@@ -168,8 +170,9 @@ is open, and what the runs did not check:
   the same reason `make chain-order` stops on 1.2, and doc/scan_chains.csv
   gives 1.1. `make signoff` fails on this check until then.
 - On 1.2, the plain `make signoff` (whose record check compares with the new
-  rows), `make handoff`, `make timing-reports`, `make ir-reports`,
-  `make read-paths` and a release run from a fresh clone were not run. The
+  rows), `make ir-reports` and a release run from a fresh clone were not
+  run. `make read-paths` and the hand-off extraction each found 131 drivers
+  without parasitics, which were not looked into. The
   one fresh-clone run of this work (run 26) ran a stage script that was
   later replaced, because the flow copies its scripts into the build folder
   once, at the start of a make.
