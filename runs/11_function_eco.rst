@@ -601,7 +601,10 @@ their SPEF files:
   SDC, func and shift models at both corners), each read back
   (handoff-readback: PASS, twice).
 
-Not run on 1.2 yet: ``make ir-reports`` (IR of shift, capture and MBIST),
-``make chain-order`` (it stops on the scan-chains miss), the plain ``make
+- ``make ir-reports`` at 0.1.4 (runs/ir/ir_reports_r12.txt): static IR at
+  1.25 times each mode's power, VDD 0.137% in shift, 0.381% in capture and
+  0.488% in MBIST, against 2%.
+
+Not run on 1.2 yet: ``make chain-order`` (it stops on the scan-chains miss), the plain ``make
 signoff`` whose record check compares with the new rows, and the release
 run of one ``make signoff`` from a fresh clone.

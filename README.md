@@ -44,8 +44,8 @@ configurations gave SIGNOFF PASS on its database with `--record`: bhd-r12
 (0.1.3). The project's checks passed on it except scan-chains: one new
 lockup latch stands 38.5 um from its launching flip-flop, over the
 project's 20 um (signoff/pending). The hand-off views of 1.2 were written
-and read back at both revisions, and its timing and read-path reports made;
-its IR reports of the test modes and chain order, the plain `make signoff`
+and read back at both revisions, and its timing, read-path and test-mode IR
+reports made; its chain order, the plain `make signoff`
 with its record check, and a release run from a fresh clone have not been
 run.
 
@@ -76,7 +76,7 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Clock-pin slew, typical corner | at most 150 ps | 104.2 ps; 103.1 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.558 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
 | Static IR drop per rail, search | 1.6% at search power | 0.334% (3.61 mV) at 38.76 mW; 0.329% | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | not run | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.137%, 0.381%, 0.488% (VDD, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
 | DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
 | Idle standard-cell power | at most 15% of full load | 8.83% (2.616 of 29.607 mW, run again with the patched bench) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
 | Longest chain against shortest | within 1% | 0.23% (439 and 440 flops, 155 lockup latches); **fails** on one latch 38.5 um from its flip-flop | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
@@ -170,8 +170,7 @@ is open, and what the runs did not check:
   the same reason `make chain-order` stops on 1.2, and doc/scan_chains.csv
   gives 1.1. `make signoff` fails on this check until then.
 - On 1.2, the plain `make signoff` (whose record check compares with the new
-  rows), `make ir-reports` and a release run from a fresh clone were not
-  run. `make read-paths` and the hand-off extraction each found 131 drivers
+  rows) and a release run from a fresh clone were not run. `make read-paths` and the hand-off extraction each found 131 drivers
   without parasitics, which were not looked into. The
   one fresh-clone run of this work (run 26) ran a stage script that was
   later replaced, because the flow copies its scripts into the build folder
