@@ -1195,9 +1195,14 @@ proc legalize_changed {} {
       incr restored
     }
   }
+  # The lockup latches and their ties keep the places that reserve_lockups
+  # gave them, and so stay beside their flip-flops through repair.
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {([dict exists $::before [$inst getName]] ||
+         ([string match scan_lockup_eco12_* [$inst getName]] && [info exists ::lockup_reserved] &&
+          [lsearch -exact $::lockup_reserved $inst] >= 0)) &&
+        [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -1210,15 +1215,145 @@ proc legalize_changed {} {
   puts "ECO legalize: [llength $resized] cells of 1.1 resized, $restored of them given their old size back"
 }
 
-legalize_changed
+# Reserve a place for each lockup latch beside its launching flip-flop
+# Legalization moved a latch 38 um from its flip-flop in run 27, and in run 30
+# a latch still stood 23 um away after the latches, and then their new
+# flip-flops, were legalized again one by one, since the rows around the new
+# counters are full once the other new cells are in. Each latch and its tie,
+# with its launching flip-flop where that flip-flop is new, now take the
+# nearest free run of sites in one row, among the cells of 1.1 alone, and stay
+# there (FIRM) while the other new cells are legalized around them.
+proc row_obstacles {} {
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] $row]
+  }
+  set taken [dict create]
+  foreach item $rows {
+    dict set taken [lindex $item 0] {}
+  }
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::before [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        set x0 [expr {$x0 - [$halo xMin]}]
+        set y0 [expr {$y0 - [$halo yMin]}]
+        set x1 [expr {$x1 + [$halo xMax]}]
+        set y1 [expr {$y1 + [$halo yMax]}]
+      }
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    } elseif {[dict exists $taken $y0]} {
+      dict lappend taken $y0 [list $x0 $x1]
+    } else {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach item $rows {
+    lassign $item ry0 ry1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $ry1 && $y1 > $ry0} {
+        dict lappend taken $ry0 [list $x0 $x1]
+      }
+    }
+  }
+  return [list $rows $taken]
+}
 
-# Put each new lockup latch beside its launching flip-flop
-# A latch starts where that flip-flop stood before legalization, which moved
-# one of them 38 um away in run 27. The latches and their ties move alone.
+proc reserve_lockups {} {
+  lassign [row_obstacles] rows taken
+  set reach [expr {30.0 * $::dbu}]
+  set reserved {}
+  foreach latch [$::block getInsts] {
+    if {![string match scan_lockup_eco12_* [$latch getName]] || [string match *_tie [$latch getName]]} continue
+    set launch [dict get $::lockup_launch [$latch getName]]
+    set tie [$::block findInst "[$latch getName]_tie"]
+    set new_launch [expr {![dict exists $::before [$launch getName]]}]
+    # A new flip-flop is already part of a reserved pair when it captures
+    # from another latch; it then stays where that pair put it.
+    if {$new_launch && [lsearch -exact $reserved $launch] >= 0} {
+      set new_launch 0
+    }
+    set cells [expr {$new_launch ? [list $launch $latch $tie] : [list $latch $tie]}]
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    lassign [eco_center $launch] tx ty
+    set best ""
+    foreach item $rows {
+      lassign $item ry0 ry1 rx0 rx1 row
+      set height [expr {$ry1 - $ry0}]
+      if {abs(($ry0 + $ry1) / 2.0 - $ty) > $reach} continue
+      set site [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set spans [lsort -integer -index 0 [dict get $taken $ry0]]
+      set free_from $rx0
+      foreach span [concat $spans [list [list $rx1 $rx1]]] {
+        lassign $span s0 s1
+        # Free sites from free_from to s0
+        set lo [expr {$origin + int(ceil(double($free_from - $origin) / $site)) * $site}]
+        set hi [expr {$origin + int(floor(double($s0 - $width - $origin) / $site)) * $site}]
+        if {$hi >= $lo} {
+          set x [expr {$tx - $width / 2.0}]
+          set x [expr {$origin + int(round(($x - $origin) / $site)) * $site}]
+          set x [expr {max($lo, min($hi, $x))}]
+          set cost [expr {abs($x + $width / 2.0 - $tx) + abs(($ry0 + $ry1) / 2.0 - $ty)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $ry0 $row]
+          }
+        }
+        set free_from [expr {max($free_from, $s1)}]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $reach} {
+      puts "ECO lockup: no free sites within 30 um for [$latch getName]"
+      continue
+    }
+    lassign $best cost x y row
+    foreach inst $cells {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend reserved $inst
+      set next [expr {$x + [[$inst getMaster] getWidth]}]
+      dict lappend taken $y [list $x $next]
+      set x $next
+    }
+  }
+  set ::lockup_reserved $reserved
+  puts "ECO lockup: [llength $reserved] cells placed beside their launching flip-flops"
+}
+
+reserve_lockups
+
+legalize_changed
+foreach inst $lockup_reserved {
+  $inst setPlacementStatus PLACED
+}
+
+# Put each latch that found no free sites beside its launching flip-flop
+# Such a latch starts where that flip-flop stands, and the latches and their
+# ties are legalized alone; then a new launching flip-flop that stayed away
+# is brought to its latch.
 proc place_lockups {} {
   set free {}
   foreach latch [$::block getInsts] {
     if {![string match scan_lockup_eco12_* [$latch getName]] || [string match *_tie [$latch getName]]} continue
+    if {[lsearch -exact $::lockup_reserved $latch] >= 0} continue
     set launch [dict get $::lockup_launch [$latch getName]]
     lassign [eco_center $launch] x y
     set tie [$::block findInst "[$latch getName]_tie"]
@@ -1227,6 +1362,9 @@ proc place_lockups {} {
       $inst setPlacementStatus PLACED
       lappend free $inst
     }
+  }
+  if {![llength $free]} {
+    return
   }
   set locked {}
   foreach inst [$::block getInsts] {
@@ -1267,15 +1405,19 @@ proc place_lockups {} {
       $inst setPlacementStatus PLACED
     }
   }
-  foreach latch $free {
-    if {[string match *_tie [$latch getName]]} continue
-    set launch [dict get $::lockup_launch [$latch getName]]
-    puts [format "ECO lockup: %s %.1f um from %s" [$latch getName] [expr {[scan_distance $latch $launch] / $::dbu}] [$launch getName]]
-  }
   check_placement -verbose
 }
 
 place_lockups
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_eco12_* [$latch getName]] || [string match *_tie [$latch getName]]} continue
+  set launch [dict get $lockup_launch [$latch getName]]
+  puts [format "ECO lockup: %s %.1f um from %s" [$latch getName] [expr {[scan_distance $latch $launch] / $dbu}] [$launch getName]]
+}
+if {[info exists ::env(BHD_ECO_STOP)] && $::env(BHD_ECO_STOP) eq "place"} {
+  write_db $::env(BHD_ECO_DB)
+  exit 0
+}
 
 # Take up every signal wire for global routing and repair
 # Both need a global route of every net (see the saved wires above): repair
