@@ -190,6 +190,8 @@ def main():
     parser.add_argument("--step-ps", type=int, default=50)
     parser.add_argument("--margin-ps", type=int, default=500, help="half width of each window")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--chunk", type=int, default=0,
+                        help="steps per simulation (0: one simulation a case); each simulation calibrates again")
     parser.add_argument("--timeout", type=int, default=1500, help="seconds per simulation")
     args = parser.parse_args()
 
@@ -297,14 +299,21 @@ def main():
     # Sweep every case in parallel runs
     # Each run calibrates its case and then sweeps the whole window that the
     # calibration gives, so a case's step count is known only from its run.
+    # A case has at most two windows (one around each timed pin), each of
+    # 2 * margin / step + 1 steps; a simulation whose first step lies past
+    # its case's window runs no step.
+    most = 2 * (2 * args.margin_ps // args.step_ps + 1)
     jobs = []
     for case in args.cases:
         if case not in CASES:
             check.fail(f"unknown case {case}")
-        jobs.append((case, 0, 100000))
+        if args.chunk > 0:
+            jobs.extend((case, first, args.chunk) for first in range(0, most, args.chunk))
+        else:
+            jobs.append((case, 0, 100000))
     check.jobs = len(jobs)
-    check.step(f"steps of {args.step_ps} ps over each case's window, from {args.margin_ps} ps before the earliest "
-               f"to {args.margin_ps} ps after the latest critical offset, in {len(jobs)} simulations, "
+    check.step(f"steps of {args.step_ps} ps from {args.margin_ps} ps before to {args.margin_ps} ps after each timed "
+               f"pin's critical offset (one window where the two overlap), in {len(jobs)} simulations, "
                f"{args.jobs} at a time")
     for case in args.cases:
         check.step(f"case {case}: {CASES[case]}")
