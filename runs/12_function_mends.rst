@@ -99,9 +99,19 @@ simulates the final netlist with it. Icarus does not run timing checks, so
 the sequential cells are replaced by models that check their own setup,
 hold, recovery and removal windows (fixed per cell, from the kit's slow
 Liberty) and make Q unknown on a violation; a synchronizer's first stage
-settles at random instead. Each case calibrates the edge that matters from
-the annotated delays and drops one reset in 50 ps steps across it, with a
-full reset between steps: (a) presetn at the pclk edge that loads a COMMIT
+settles at random instead. Each case first runs once with its reset
+dropped just ahead of the edge that matters, and times when the reset's
+change reaches each of two timed flip-flops' data and when the edge reaches
+their clocks; each timed pin's critical offset follows (the reset's offset
+from the edge at which its change arrives with the clock). The reset then
+falls in 50 ps steps from 0.5 ns before to 0.5 ns after each critical
+offset (one window where the two overlap), with a full reset between
+steps. Every run starts at the same phase of the three clocks (they repeat
+every 8.7 us), so that a run follows the calibration run cycle for cycle up
+to its reset, which falls from a process of its own at its offset from the
+calibrated edge, however long before that edge; a run whose edge is not
+armed as in the calibration, while its reset has not yet fallen, fails.
+The cases are (a) presetn at the pclk edge that loads a COMMIT
 write after an MBIST_STATUS read, (b) trst_n at the tck edge that loads a
 status request after an MBIST start, (c) core_rst_n at the pclk edge that
 ends an answered CTRL read, and (d) core_rst_n at the tck edge that ends an
@@ -139,6 +149,15 @@ the limit is now an hour (``RACE_TIMEOUT``):
    STEP d 15 -2002 FAIL the snapshot after the edge is 0x00000000000000000000 | unknown after the
      reset: u_tap.dr_q[0] u_tap.dr_q[10] ...
    reset-race: FAIL (4 problem(s): case d: the simulation ended with timeout)
+
+With the bench of da7077a (runs aligned to the clocks' common phase, one
+window around each timed pin), cases a and c were run again on the same
+database (``reset_race.py --cases ac --chunk 11``, 17 minutes, 4
+simulations at a time). Case a failed at the same 3 of 21 steps (offsets
+-2056 to -1956 ps), and case c at 6 of its 42 steps (offsets -1880 to
+-1580 ps, apb_pready unknown and the next CTRL accesses never ending);
+its calibration put the two windows at -4057 to -3057 ps and -2030 to
+-1030 ps.
 
 The layout change
 -----------------
