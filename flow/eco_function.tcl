@@ -530,7 +530,7 @@ proc eco_resolve {iterm spec} {
         }
         return $net
       }
-      return [eco_nearest_leaf [$bterm getNet] $inst]
+      return [eco_nearest_leaf [$bterm getNet] $inst [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]]
     }
     old {
       lassign $spec kind name pin wide
@@ -852,6 +852,18 @@ while {[llength $work]} {
   lappend work {*}$inputs
 }
 puts "ECO edit: [llength $removed] cells removed"
+
+# No clock buffer may drive more than the kit's fanout limit of 8
+# Run 32 joined two new TAP flip-flops to a tck leaf that then drove 9 pins,
+# because a clock pin named by its port took the nearest leaf without room.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] || ![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [eco_loads $net] > 8} {
+    error "ECO: clock buffer [$inst getName] drives [eco_loads $net] pins, over the limit of 8"
+  }
+}
 
 
 # Trace the scan chains
