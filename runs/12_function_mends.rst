@@ -285,3 +285,43 @@ It ran at 6 threads, not the flow's 8, and was not finished to GDS, timed
 by eco-timing, signed off or checked; its lockup latches are those of run
 30, one of which fails scan-chains. The next step is this stage at 8
 threads with the latch placed beside its flip-flop, then sign-off.
+
+Run 32
+------
+
+Run 32 is the stage of e188aa3 at the flow's 8 threads, 56 minutes from the
+1.1 database to the routed one. Legalization had moved latches away from
+their flip-flops in every run since 27, so each lockup latch, its tie and
+(where it is new) its launching flip-flop now take the nearest free run of
+sites in one row among the cells of 1.1, before the other new cells are
+legalized around them, and the latches stay put through repair. All ten
+latches stood within 12.7 um (centre to centre) of their flip-flops:
+
+.. code-block:: text
+
+   ECO lockup: 25 cells placed beside their launching flip-flops
+   ECO lockup: scan_lockup_eco12_8 12.2 um from u_regs.report_count_q\[1\]$_DFFE_PN0P_
+   ECO lockup: scan_lockup_eco12_2 12.2 um from u_report.report_toggle$_DFFE_PN0P_
+
+The edit was that of run 29 (1,082 cells created, 216 endpoints moved, 621
+removed, chains of 440 and 441 flip-flops). The first route read -0.719 ns
+on the counters at the slow corner with 0.1.4, and three closing rounds
+closed it:
+
+.. code-block:: text
+
+   ECO routed 1 slow_014 setup -0.719 u_regs.drop_count_q[0]$_DFFE_PN0P_/D
+   ECO routed 2 slow_014 setup -0.286 u_regs.drop_count_q[11]$_DFFE_PN0P_/D
+   ECO routed 3 slow_014 setup 0.041 u_capture.window_sample_q[4]$_DFFE_PN0P_/D
+   ECO routed 3 fast_014 hold 0.052 u_plan.u_plan_sram_0.u_macro/A_DIN[26]
+   ECO routed 3 slow_013 setup 0.160 tdo
+   ECO routed 3 fast_013 hold 0.074 u_metric.u_metric_sram_3.u_macro/B_ADDR[0]
+   ECO cells: 1339 added or resized, 621 removed
+
+``make eco-timing-after`` then found one new electrical miss in every mode:
+clkbuf_4_10__f_tck drove 9 pins against the kit's fanout limit of 8. The
+edit names the clock of the two new TAP port synchronizer flip-flops by its
+port (tck), and a clock pin named that way took the nearest leaf of the
+tree without asking for room, as a pin named by an old driver does. The
+stage of 14a5a48 asks for room there too, and stops after the edit if any
+clock buffer drives more than 8 pins.
