@@ -1235,7 +1235,7 @@ proc legalize_changed {} {
 # with its launching flip-flop where that flip-flop is new, now take the
 # nearest free run of sites in one row, among the cells of 1.1 alone, and stay
 # there (FIRM) while the other new cells are legalized around them.
-proc row_obstacles {} {
+proc row_obstacles {{every 0} {skip {}}} {
   set rows {}
   foreach row [$::block getRows] {
     set box [$row getBBox]
@@ -1247,7 +1247,7 @@ proc row_obstacles {} {
   }
   set boxes {}
   foreach inst [$::block getInsts] {
-    if {![dict exists $::before [$inst getName]]} continue
+    if {$every ? [dict exists $skip [$inst getName]] : ![dict exists $::before [$inst getName]]} continue
     set box [$inst getBBox]
     set x0 [$box xMin]
     set y0 [$box yMin]
@@ -1285,6 +1285,38 @@ proc row_obstacles {} {
   return [list $rows $taken]
 }
 
+# The free run of sites of one row nearest a point, for a width
+# Returns the cost (distance of the run's centre from the point), the run's
+# x and y and its row, or nothing within reach.
+proc free_spot {rows taken width tx ty reach} {
+  set best ""
+  foreach item $rows {
+    lassign $item ry0 ry1 rx0 rx1 row
+    if {abs(($ry0 + $ry1) / 2.0 - $ty) > $reach} continue
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set spans [lsort -integer -index 0 [dict get $taken $ry0]]
+    set free_from $rx0
+    foreach span [concat $spans [list [list $rx1 $rx1]]] {
+      lassign $span s0 s1
+      # Free sites from free_from to s0
+      set lo [expr {$origin + int(ceil(double($free_from - $origin) / $site)) * $site}]
+      set hi [expr {$origin + int(floor(double($s0 - $width - $origin) / $site)) * $site}]
+      if {$hi >= $lo} {
+        set x [expr {$tx - $width / 2.0}]
+        set x [expr {$origin + int(round(($x - $origin) / $site)) * $site}]
+        set x [expr {max($lo, min($hi, $x))}]
+        set cost [expr {abs($x + $width / 2.0 - $tx) + abs(($ry0 + $ry1) / 2.0 - $ty)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $ry0 $row]
+        }
+      }
+      set free_from [expr {max($free_from, $s1)}]
+    }
+  }
+  return $best
+}
+
 proc reserve_lockups {} {
   lassign [row_obstacles] rows taken
   set reach [expr {30.0 * $::dbu}]
@@ -1305,32 +1337,7 @@ proc reserve_lockups {} {
       incr width [[$inst getMaster] getWidth]
     }
     lassign [eco_center $launch] tx ty
-    set best ""
-    foreach item $rows {
-      lassign $item ry0 ry1 rx0 rx1 row
-      set height [expr {$ry1 - $ry0}]
-      if {abs(($ry0 + $ry1) / 2.0 - $ty) > $reach} continue
-      set site [[$row getSite] getWidth]
-      set origin [lindex [$row getOrigin] 0]
-      set spans [lsort -integer -index 0 [dict get $taken $ry0]]
-      set free_from $rx0
-      foreach span [concat $spans [list [list $rx1 $rx1]]] {
-        lassign $span s0 s1
-        # Free sites from free_from to s0
-        set lo [expr {$origin + int(ceil(double($free_from - $origin) / $site)) * $site}]
-        set hi [expr {$origin + int(floor(double($s0 - $width - $origin) / $site)) * $site}]
-        if {$hi >= $lo} {
-          set x [expr {$tx - $width / 2.0}]
-          set x [expr {$origin + int(round(($x - $origin) / $site)) * $site}]
-          set x [expr {max($lo, min($hi, $x))}]
-          set cost [expr {abs($x + $width / 2.0 - $tx) + abs(($ry0 + $ry1) / 2.0 - $ty)}]
-          if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $x $ry0 $row]
-          }
-        }
-        set free_from [expr {max($free_from, $s1)}]
-      }
-    }
+    set best [free_spot $rows $taken $width $tx $ty $reach]
     if {$best eq "" || [lindex $best 0] > $reach} {
       puts "ECO lockup: no free sites within 30 um for [$latch getName]"
       continue
@@ -1689,6 +1696,67 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
 }
 
+# Bring a lockup latch back beside its launching flip-flop after repair
+# Repair may resize a new launching flip-flop, and legalization then moves it
+# off its reserved place: in run 33, u_report.report_toggle grew to
+# sg13g2_sdfrbpq_2 and ended 21.0 um (between outlines) from its latch,
+# where the project allows 20. Each latch more than 10 um from its flip-flop,
+# with its tie, takes the nearest free sites among all placed cells, and the
+# closing round routes their nets again.
+proc outline_gap {a b} {
+  set p [$a getBBox]
+  set q [$b getBBox]
+  set dx [expr {max(0, [$p xMin] - [$q xMax], [$q xMin] - [$p xMax])}]
+  set dy [expr {max(0, [$p yMin] - [$q yMax], [$q yMin] - [$p yMax])}]
+  return [expr {hypot($dx, $dy) / $::dbu}]
+}
+
+proc lockups_far {} {
+  set far {}
+  foreach latch [$::block getInsts] {
+    if {![string match scan_lockup_eco12_* [$latch getName]] || [string match *_tie [$latch getName]]} continue
+    if {[outline_gap $latch [dict get $::lockup_launch [$latch getName]]] > 10.0} {
+      lappend far $latch
+    }
+  }
+  return $far
+}
+
+proc bring_lockups {} {
+  set far [lockups_far]
+  if {![llength $far]} {
+    return
+  }
+  set skip [dict create]
+  foreach latch $far {
+    dict set skip [$latch getName] 1
+    dict set skip "[$latch getName]_tie" 1
+  }
+  lassign [row_obstacles 1 $skip] rows taken
+  foreach latch $far {
+    set launch [dict get $::lockup_launch [$latch getName]]
+    set tie [$::block findInst "[$latch getName]_tie"]
+    set width [expr {[[$latch getMaster] getWidth] + [[$tie getMaster] getWidth]}]
+    lassign [eco_center $launch] tx ty
+    set best [free_spot $rows $taken $width $tx $ty [expr {30.0 * $::dbu}]]
+    if {$best eq ""} {
+      puts "ECO lockup: no free sites within 30 um for [$latch getName]"
+      continue
+    }
+    lassign $best cost x y row
+    foreach inst [list $latch $tie] {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set next [expr {$x + [[$inst getMaster] getWidth]}]
+      dict lappend taken $y [list $x $next]
+      set x $next
+    }
+    puts [format "ECO lockup: %s brought to %.1f um from %s" [$latch getName] [outline_gap $latch $launch] [$launch getName]]
+  }
+  check_placement -verbose
+}
+
 # Close timing on the extracted wires of the route
 # Repair at global route reads the new carry chains short (run 18 routed
 # 2.551 ns worse), and the nets that the ECO changed, or whose wire of 1.1
@@ -1709,7 +1777,8 @@ for {set round 1} {$round <= $closing_rounds + 1} {incr round} {
   read_corner_parasitics eco_route
   report_state "routed $round"
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
-      ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
+      ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] &&
+      ![llength [lockups_far]]} {
     break
   }
   if {$round > $closing_rounds} break
@@ -1746,6 +1815,7 @@ for {set round 1} {$round <= $closing_rounds + 1} {incr round} {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
   upsize_limit_drivers
   legalize_changed
+  bring_lockups
 
   # Route again every net of a cell that was resized, moved or had pins swapped
   set resized 0
