@@ -325,3 +325,81 @@ port (tck), and a clock pin named that way took the nearest leaf of the
 tree without asking for room, as a pin named by an old driver does. The
 stage of 14a5a48 asks for room there too, and stops after the edit if any
 clock buffer drives more than 8 pins.
+
+Its sign-off at 0.1.4 (``signoff run signoff/bhd_r12.toml``, run on run
+32's database before the fix) failed on that fanout in every mode and
+corner, and on one Metal2 spacing marker of the kit's deck (M2.b at
+668.64, 425.11 um, in a cluster of short Metal2 jogs that the router left);
+every other check passed, gatesim 24 of 24 with the new tests on the mended
+netlist among them. The marker did not come back in run 33's route.
+
+``make reset-race`` with the bench of 0535ba5 passed on run 32's database
+in all four cases (a 21, b 21, c 42 and d 42 steps, 31 minutes at 6
+simulations at a time). The reset reaches the timed flip-flops through the
+in-step synchronizers, 109 ns (a), 249 ns (b), 70 ns (c) and 350 ns (d)
+after it falls, so the windows lie that far before the edge:
+
+.. code-block:: text
+
+   CAL a clock_ps=679/679 reset_ps=109190/109190 window_ps=-109011..-108011 steps=21
+   CAL d clock_ps=390/390 reset_ps=150806/349957 window_ps=-350067..-349067,-150916..-149916 steps=42
+   reset-race: PASS
+
+The first bench could not drop a reset that far ahead: it found the edge
+half a clock period before it and then waited a negative time, which
+Icarus takes as an unsigned delay that never ends. In case a the wait was
+cut off with the access, so run 30's 21 passes of case a dropped no reset at
+all, and cases b to d waited until their time limit. The bench now starts
+every run at the common phase of the three clocks and drops the reset at
+its offset from the calibrated edge, from a process of its own, and a run
+whose reset never falls fails.
+
+Run 33
+------
+
+Run 33 is the stage of e2fb4b8 at 8 threads. The tck leaf kept its 8 pins,
+and ``make eco-timing-after`` found no slew, capacitance or fanout miss in
+any mode at either revision. Its four closing rounds reached +0.043 ns:
+
+.. code-block:: text
+
+   ECO routed 1 slow_014 setup -0.725 u_regs.drop_count_q[0]$_DFFE_PN0P_/D
+   ECO routed 4 slow_014 setup 0.043 u_capture.window_sample_q[4]$_DFFE_PN0P_/D
+   ECO routed 4 fast_014 hold 0.052 u_plan.u_plan_sram_0.u_macro/A_BIST_ADDR[1]
+   ECO cells: 1341 added or resized, 621 removed
+
+Its sign-off at 0.1.4 gave SIGNOFF PASS (30 passed, setup +0.078 ns, hold
++0.052 ns); the run at 0.1.3 was stopped to free cores for run 34. But
+``make scan-chains`` failed on it:
+
+.. code-block:: text
+
+   scan-chains: FAIL (1 problem(s): chain 3: lockup latch scan_lockup_eco12_2 is 21.0 um from
+     u_report.report_toggle$_DFFE_PN0P_, over 20 um)
+
+Repair had grown the new flip-flop u_report.report_toggle to
+sg13g2_sdfrbpq_2, and legalization moved it off its reserved place beside
+the latch. The stage of 1e278b5 brings a latch that stands over 10 um from
+its flip-flop back beside it in a closing round (the nearest free sites
+among all placed cells) and routes its nets again, and does not end the
+rounds while one is that far.
+
+Run 34
+------
+
+Run 34 is the stage of 1e278b5 at 8 threads, run as flow variant r12h (with
+the same inputs as the r12 rule, while run 33's sign-off still read r12) and
+copied into r12. It repeated run 33 to its first route (-0.725 ns), and its
+first closing round brought the latch back:
+
+.. code-block:: text
+
+   ECO lockup: scan_lockup_eco12_2 brought to 3.8 um from u_report.report_toggle$_DFFE_PN0P_
+   ECO routed 2 slow_014 setup -0.422 u_regs.drop_count_q[0]$_DFFE_PN0P_/D
+   ECO routed 3 slow_014 setup 0.001 u_regs.drop_count_q[0]$_DFFE_PN0P_/D
+   ECO routed 3 fast_014 hold 0.050 u_plan.u_plan_sram_0.u_macro/A_DIN[26]
+   ECO cells: 1337 added or resized, 621 removed
+
+``make scan-chains`` passes on it: chains of 440 and 441 flip-flops
+(0.23%), 153 lockup latches, at most 11.0 um from their launching
+flip-flops.
