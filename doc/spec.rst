@@ -617,8 +617,10 @@ The stage (``make eco-function``) starts from the final database of release
    get leaves of their own, an sg13g2_buf_8 for at most eight of them,
    driven from a net of the gate's tree that feeds leaf buffers and has
    fewer than eight loads, because the Liberty fanout limit holds on clock
-   nets, which repair leaves alone. In a tree without such a net, each joins
-   the nearest leaf that has room. Every
+   nets, which repair leaves alone. In a tree without such a net, and for a
+   clock that the new synthesis names by its port, each joins the nearest
+   leaf that has room, and the stage stops if any clock buffer then drives
+   more than eight pins. Every
    cell whose output loses its last load in the edit is removed, with any
    antenna diode on that net, and so on back through its inputs.
 4. Scan. The new registers are stitched into the chains so that the shorter
@@ -627,17 +629,20 @@ The stage (``make eco-function``) starts from the final database of release
    a lockup latch goes wherever the chain then changes clock branch. A new
    flip-flop of the TAP's reset synchronizer stays off the chains and holds
    its value through shift, as the flow keeps the other two.
-5. Layout. The fill is removed and the new cells are legalized with every
-   other cell locked. Each new lockup latch is then moved, with its tie
-   cell, to its launching flip-flop and legalized again alone, and a new
-   launching flip-flop whose latch stayed more than 10 um away is moved to
-   the latch. Every signal net is routed globally again, and timing is
+5. Layout. The fill is removed. Each new lockup latch and its tie cell,
+   with the latch's launching flip-flop where that flip-flop is new, first
+   take the nearest free run of sites in one row among the cells of 1.1;
+   the other new cells are then legalized around them with every other cell
+   locked, and the latches keep their places in later legalizations. Every
+   signal net is routed globally again, and timing is
    repaired on those routes at the slow and fast corners of both Liberty
    revisions, with the cells of 1.1 that the edit did not touch held, and
    what repair adds is legalized the same way. Every net is routed again in
    detail and antennas are repaired. Up to four closing rounds then size
    cells for setup and put a delay cell at each hold miss on the extraction
-   of the route, and route again the nets of what changed. The rows are
+   of the route, bring back beside its flip-flop any lockup latch that
+   stands more than 10 um from it (a resized flip-flop may have moved), and
+   route again the nets of what changed. The rows are
    filled again, and the stage writes the database, the chain order and the
    GDS.
 
