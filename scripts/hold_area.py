@@ -20,8 +20,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default=str(RESULTS / "6_final.odb"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/hold_area"))
-    parser.add_argument("--pattern", default=r"^(hold([0-9]+|_eco_[0-9]+_[0-9]+|_eco11_[0-9]+_[0-9]+|_eco12_[0-9]+_[0-9]+)|port_delay_[0-9]+_\S+)$",
+    parser.add_argument("--pattern", default=r"^(hold([0-9]+|_eco_[0-9]+_[0-9]+|_eco11_[0-9]+_[0-9]+|_eco12_[0-9]+_[0-9]+|_eco12_close[0-9]+_[0-9]+)|port_delay_[0-9]+_\S+)$",
                         help="names of the instances that hold repair and the ECO stages added")
+    # The 1.2 synthesis maps a few buffers to delay cells, which the ECO edit
+    # creates as eco12_N. Whether or not they fix hold, they are counted with
+    # the hold buffers, so that the figure is not smaller than the truth.
+    parser.add_argument("--counted-delay", default=r"^eco12_[0-9]+$",
+                        help="names of delay cells of other origin that count as hold buffers")
     args = parser.parse_args()
 
     check = Check("hold-area")
@@ -30,11 +35,13 @@ def main():
     database = check.need_file(pathlib.Path(args.db).absolute(), "database or DEF")
     check.step(f"database {database}, hold buffers named {args.pattern}")
     clocks = [clock["port"] for clock in json.loads((ROOT / "design.json").read_text())["clocks"]]
-    environment = dict(os.environ, HOLD_DB=str(database), HOLD_CLOCKS=" ".join(clocks), HOLD_PATTERN=args.pattern)
+    check.step(f"delay cells named {args.counted_delay} count as hold buffers too")
+    environment = dict(os.environ, HOLD_DB=str(database), HOLD_CLOCKS=" ".join(clocks), HOLD_PATTERN=args.pattern,
+                       HOLD_COUNTED_DELAY=args.counted_delay)
     text = check.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", ROOT / "scripts/hold_area.tcl"],
                      work / "hold_area.log", timeout=900, env=environment)
     for line in text.splitlines():
-        if re.match(r"^(clock|buffers named|hold master|hold_buffers|unmatched_delay_cells|cell_area) ", line):
+        if re.match(r"^(clock|buffers named|hold master|hold_buffers|counted_delay_cells|unmatched_delay_cells|cell_area) ", line):
             print(f"  {line}")
 
     # Hold repair runs after the tree, so a database without one has none to count

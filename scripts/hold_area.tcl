@@ -20,15 +20,20 @@ set count [dict create]
 set sum [dict create]
 set hold_masters [dict create]
 set unmatched {}
+set counted {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[regexp $pattern $name]} {
+  set delay [regexp {^sg13g2_dlygate} [$master getName]]
+  if {$delay && ![regexp $pattern $name] && [regexp $::env(HOLD_COUNTED_DELAY) $name]} {
+    lappend counted $name
+  }
+  if {[regexp $pattern $name] || ($delay && [regexp $::env(HOLD_COUNTED_DELAY) $name])} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
-  } elseif {[regexp {^sg13g2_dlygate} [$master getName]]} {
+  } elseif {$delay} {
     lappend unmatched $name
   }
   if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
@@ -52,5 +57,6 @@ foreach master [lsort [dict keys $hold_masters]] {
 
 lassign [cell_areas $block] cells macros
 puts [format "hold_buffers %d area %.3f" $hold_count $hold_area]
+puts "counted_delay_cells [llength $counted] [lrange [lsort $counted] 0 4]"
 puts "unmatched_delay_cells [llength $unmatched] [lrange [lsort $unmatched] 0 4]"
 puts [format "cell_area %.3f macro_area %.3f" $cells $macros]
