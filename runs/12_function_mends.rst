@@ -403,3 +403,31 @@ first closing round brought the latch back:
 ``make scan-chains`` passes on it: chains of 440 and 441 flip-flops
 (0.23%), 153 lockup latches, at most 11.0 um from their launching
 flip-flops.
+
+Both sign-off runs on run 34's database, with ``--record``, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bhd-r12: 30 passed; not applicable: rebuilt, levels, faults, record
+     setup/func/slow_1p08V_125C 0.001246 ns, u_capture.drop_toggle_high$_DFFE_PN0P_/Q to u_regs.drop_count_q[0]$_DFFE_PN0P_/D
+     hold/func/fast_1p32V_m40C 0.049802 ns, u_plan.memory_data_q[26]$_DFFE_PN0P_/Q to u_plan.u_plan_sram_0.u_macro/A_DIN[26]
+   SIGNOFF PASS bhd-r12-lib013: 30 passed; not applicable: rebuilt, levels, faults, record
+     setup/func/slow_1p08V_125C 0.29863 ns, u_report.report_toggle_high$_DFFE_PN0P_/Q to u_regs.report_count_q[0]$_DFFE_PN0P_/D
+     hold/func/fast_1p32V_m40C 0.07501 ns, u_metric.write_row_q[0]$_DFF_PN0_/Q to u_metric.u_metric_sram_3.u_macro/B_ADDR[0]
+
+Gatesim passed 24 of 24 on the final and synthesized netlists (the new
+test=events among them), DRC found no marker and electrical no miss. The
+setup margin at 0.1.4 is a picosecond: the closing rounds stop once the
+route meets timing, and the stage read +0.001 ns as well.
+
+The project's checks on it (``make own-final`` with the r12 settings) all
+pass: scan-chains, scan-shift, bist-netlist (000003ff, and 000103ff with
+the planted fault), reset-x, idle-power (8.90%, 2.639 of 29.660 mW),
+clock-report, lockup-proof (153 latches) and hold-area. hold-area failed
+first: 11 delay cells matched no hold-buffer name, six from the closing
+rounds (hold_eco12_closeR_N) and five that the 1.2 synthesis maps as
+buffers (eco12_N); both now count as hold buffers (877 cells, 2.58%).
+``make port-hold`` passes at 0.1.4 (+0.111 ns, scan_in[2]) and at 0.1.3
+(+0.139 ns, tdi), and ``make chain-order`` wrote doc/scan_chains.csv.
+The eco-timing reports, the test-mode IR reports and the read paths were
+not run on run 34.

@@ -64,6 +64,12 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      no closing
 31   mended ECO,    81179bb   +0.011   -        +0.051   0         0     -           -       12_function_mends.rst
      trial, 6 thr.
+32   mended ECO,    e188aa3   +0.066   0.00     +0.052   0         1     -           -       12_function_mends.rst
+     sign-off fails
+33   mended ECO,    e2fb4b8   +0.078   0.00     +0.052   0         0     540,593     -       12_function_mends.rst
+     signed off 0.1.4
+34   mended ECO,    1e278b5   +0.001   0.00     +0.050   0         0     540,570     50.98%  12_function_mends.rst
+     signed off
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -114,3 +120,8 @@ Runs 28 and 29 are the 1.2 stage on the mended patch (runs/12), on the
 release 1.1 database of this record's rebuild. Their slack is the stage's
 own at 0.1.4: run 28's after its third closing round, before that round's
 route was judged, and run 29's on its first route, before it aborted.
+Runs 32 to 34 are the stage on the mended patch at 8 threads, and their
+slack is that of the sign-off at 0.1.4 (run 34 at 0.1.3: +0.299 ns setup,
++0.075 ns hold). Run 32's sign-off failed on a tck clock buffer over the
+fanout limit and one M2.b marker; run 33's passed, but a lockup latch stood
+21.0 um from its flip-flop; run 34 is release 1.2.
