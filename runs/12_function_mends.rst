@@ -431,3 +431,11 @@ buffers (eco12_N); both now count as hold buffers (877 cells, 2.58%).
 (+0.139 ns, tdi), and ``make chain-order`` wrote doc/scan_chains.csv.
 The eco-timing reports, the test-mode IR reports and the read paths were
 not run on run 34.
+
+``make reset-race`` passed on run 34's database (60 minutes, 16
+simulations, 3 at a time): case a 21 steps, b 21, c 42 and d 42, all
+passing, with the windows of run 32 within 0.1 ns. ``make handoff`` wrote
+the views of run 34 with the kit's 0.1.4 and with the platform's 0.1.3 and
+read both sets back (``handoff-readback: PASS`` twice). A CI dry run on a
+clean clone of 1e278b5 (env -i, empty HOME, nice 19, beside the sign-off
+runs) passed in 3,400 s.

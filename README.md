@@ -44,8 +44,8 @@ pass the bench (17 of 17 items, with the new run `test=events`), mutants and
 coverage on the patched copy, and the counter unit test passes, in CI.
 Gatesim passes 24 of 24 on the mended netlists. The reset race check
 (`make reset-race`, a netlist simulation with extracted cell delays) fails
-on the crossings of the unmended design and passes on the mended database
-of run 32 (all 126 steps of four cases); its run on run 34 is in runs/12.
+on the crossings of the unmended design and passes on the mended databases
+of runs 32 and 34 (all 126 steps of its four cases).
 Run 27 (93f01e7) was a 1.2 database of the first patch, with the three
 faults; it is replaced by run 34.
 
@@ -170,8 +170,9 @@ signoff/pending is empty. What is open, and what the runs did not check:
 - On 1.2, `make signoff` from a fresh clone was not run: run 34 is the
   stage of 1e278b5 run as a trial variant with the r12 rule's inputs and
   copied into r12 (runs/12), and its eco-timing reports, the test-mode IR
-  reports and the read paths were not run. The hand-off views of run 34:
-  see runs/12 for whether `make handoff` completed.
+  reports and the read paths were not run. `make handoff` wrote its views
+  at both revisions and read them back; the timing reports under
+  runs/timing/1.2-* are still those of run 27.
 - The reset race check models violated windows with fixed per-cell figures
   and Icarus honours the SDF's cell delays but not its wire delays. With
   X-pessimism it shows a mixed request word as unknown bits, not as the
