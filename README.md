@@ -11,7 +11,7 @@ eight scan chains.
 
 ![Routed block](runs/route.png)
 
-The routed block of release 1.1 (run 16, `make picture` from the flow's final
+The routed block of release 1.2 (run 34, `make picture` from the flow's final
 routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
