@@ -264,13 +264,14 @@ Resets
 ------
 
 Each reset acts on its own domain alone, and may be asserted at any time.
-core_rst_n takes effect in the core at once. presetn and trst_n, and the core
-reset as the pclk and tck sides of the request crossings see it, take effect
-at the second rising edge of their own clock after the reset falls, so hold
-each reset low for at least two rising edges of its clock. apb_pready,
-apb_pslverr, tdo and test_mode are the exception: presetn and trst_n clear
-them at once, with or without a clock. An APB access or a TAP request that
-meets a reset reaches the core whole or not at all.
+core_rst_n takes effect in the core at once, and trst_n in the TAP at once.
+Neither needs a clock edge, and tck may be stopped while either is low and at
+power-up. presetn, and the core reset as the pclk side sees it, take effect
+at the second rising edge of pclk after the reset falls, so hold presetn low
+for at least two rising edges of pclk, and core_rst_n for at least two rising
+edges of core_clk. apb_pready and apb_pslverr are the exception: presetn
+clears them at once, with or without pclk. An APB access or a TAP request
+that meets a reset reaches the core whole or not at all.
 
 core_rst_n
    Every core register, the plan sequencer, the sample buffer state, the
@@ -281,12 +282,15 @@ core_rst_n
    lost. An APB access that waits on the core, or starts while the pclk side
    sees the core in reset, ends with apb_pslverr, unless the core answered it
    before the pclk side saw the reset: it then ends with that answer, and a
-   read returns the register's data. A TAP request that waits is lost. The
-   core accepts the next request only after it has seen the request line low.
-   The pclk and tck sides see the core in reset until the fourth or fifth
-   rising edge of their own clock after core_rst_n rises, so an access that
-   begins before then may end with apb_pslverr and a TAP request may be
-   lost.
+   read returns the register's data. A core reset shorter than two rising
+   edges of pclk may go unseen by the pclk side: an access that waits on the
+   core then ends with apb_pslverr, or is served again after the reset and
+   ends with its answer. A TAP request that waits is lost, whether tck runs
+   or not, and the core does not serve it after the reset. The core accepts
+   the next request only after it has seen the request line low. The pclk
+   and tck sides see the core in reset until the fourth or fifth rising edge
+   of their own clock after core_rst_n rises, so an access that begins before
+   then may end with apb_pslverr and a TAP request may be lost.
 
 presetn
    The APB side returns to idle, with apb_pready low. An access in progress
@@ -297,8 +301,10 @@ presetn
 
 trst_n
    The TAP goes to Test-Logic-Reset, the instruction register to IDCODE and
-   test_mode to 0. A TAP request that waits on the core may or may not have
-   taken effect.
+   test_mode to 0, without a tck edge. The TAP stays in Test-Logic-Reset
+   through the first two rising edges of tck after trst_n rises, whatever
+   tms is. A TAP request that waits on the core is withdrawn, and may or may
+   not have taken effect.
 
 Where requests meet
 -------------------

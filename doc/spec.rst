@@ -350,15 +350,20 @@ Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Each reset
 has a synchronizer in its own domain, and the core reset has one in the pclk
 and tck domains too, so that a request that waits on the core ends when the
 core goes into reset. The core reset is asserted in the core at once and
-released after two core_clk edges. In the pclk and tck domains the
-synchronizers of the request crossings sample their reset as data, so that
-it is asserted as well as released at the second edge. Every flip-flop that
-feeds or samples a crossing then changes only just after its own clock edge,
-and no crossing samples a reset in progress. Only the flip-flops that drive
-apb_pready, apb_pslverr, tdo and test_mode take presetn and trst_n at once,
-from synchronizers of their own. The core's response register has no reset, because the pclk
-or tck side may take the response in the cycle in which the core reset
-arrives.
+released after two core_clk edges. trst_n is asserted in the TAP at once and
+released after two tck edges, as IEEE 1149.1 requires, and the core reset
+reaches the tck side in the same way. In the pclk domain the synchronizers of
+the APB crossing sample their reset as data, so that it is asserted as well
+as released at the second edge. Every pclk flip-flop that feeds or samples
+the crossing then changes only just after its own clock edge, and only the
+flip-flops that drive apb_pready and apb_pslverr take presetn at once, from a
+synchronizer of their own. The TAP's crossing withdraws its request line at
+once on trst_n or the core reset instead. The tck side keeps its own copy of
+the line, which the core reset ends through a synchronizer, so no tck
+flip-flop samples a reset edge. The TAP's request word has no reset, because
+a reset that catches the edge that loads it holds the line low. The core's
+response register has no reset, because the pclk or tck side may take the
+response in the cycle in which the core reset arrives.
 
 APB accesses and TAP requests cross into core_clk by four-phase handshakes.
 The requesting side holds its request word in a register until the handshake
@@ -456,7 +461,7 @@ Test
 Scan
    Eight scan chains, one for each tester channel, hold every flip-flop except
    the TAP controller, its instruction and SCAN_MODE registers and the TAP's
-   reset synchronizer (all three of its flip-flops), which keep test_mode
+   reset synchronizer (both of its flip-flops), which keep test_mode
    steady during shift. Flip-flops are sg13g2_sdfrbpq_1 after scan
    replacement. The chains are stitched in placement order and balanced to
    within 1% of the shortest. An sg13g2_dllrq_1 lockup latch goes wherever a
@@ -628,7 +633,7 @@ The stage (``make eco-function``) starts from the final database of release
    Each chain takes its share at the link nearest the new registers, and
    a lockup latch goes wherever the chain then changes clock branch. A new
    flip-flop of the TAP's reset synchronizer stays off the chains and holds
-   its value through shift, as the flow keeps the other two.
+   its value through shift, as the flow keeps the others.
 5. Layout. The fill is removed. Each new lockup latch and its tie cell,
    with the latch's launching flip-flop where that flip-flop is new, first
    take the nearest free run of sites in one row among the cells of 1.1;

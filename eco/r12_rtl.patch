@@ -1,24 +1,23 @@
 diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
 --- a/rtl/bhd.sv
 +++ b/rtl/bhd.sv
-@@ -45,6 +45,8 @@
+@@ -45,6 +45,7 @@
    logic tck_core_reset_n;
    logic apb_reset_n;
    logic tap_reset_n;
 +  logic apb_port_reset_n;
-+  logic tap_port_reset_n;
  
    bhd_reset_sync u_core_reset_sync (
      .clk      (core_clk),
-@@ -53,35 +55,61 @@
+@@ -53,13 +54,20 @@
      .rst_n_out(core_reset_n)
    );
  
 -  bhd_reset_sync u_pclk_core_reset_sync (
-+  // Reset both sides of each request crossing in step with their own clocks
-+  // No flip-flop then samples another reset domain in mid-reset. Only the
-+  // flip-flops that drive apb_pready, apb_pslverr, tdo and test_mode take
-+  // presetn and trst_n at once, from the port synchronizers.
++  // Reset the pclk side of the APB crossing in step with pclk
++  // No pclk flip-flop then samples the other reset domain in mid-reset. Only
++  // the flip-flops that drive apb_pready and apb_pslverr take presetn at once,
++  // from the port synchronizer.
 +  bhd_reset_sync #(
 +    .IN_STEP(1'b1)
 +  ) u_pclk_core_reset_sync (
@@ -28,13 +27,11 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
      .rst_n_out(pclk_core_reset_n)
    );
  
--  bhd_reset_sync u_tck_core_reset_sync (
-+  bhd_reset_sync #(
-+    .IN_STEP(1'b1)
-+  ) u_tck_core_reset_sync (
++  // Withdraw a TAP request at once, whether tck runs or not
+   bhd_reset_sync u_tck_core_reset_sync (
      .clk      (tck),
      .rst_n_in (core_rst_n),
-     .test_mode(test_mode),
+@@ -67,14 +75,23 @@
      .rst_n_out(tck_core_reset_n)
    );
  
@@ -49,7 +46,6 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
    );
  
 -  // The TAP's own reset never bypasses, so that test_mode cannot release it
--  bhd_reset_sync u_tap_reset_sync (
 +  bhd_reset_sync u_apb_port_reset_sync (
 +    .clk      (pclk),
 +    .rst_n_in (presetn),
@@ -57,27 +53,11 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
 +    .rst_n_out(apb_port_reset_n)
 +  );
 +
-+  // The TAP's own resets never bypass, so that test_mode cannot release them
-+  bhd_reset_sync #(
-+    .IN_STEP(1'b1)
-+  ) u_tap_reset_sync (
++  // The TAP's reset never bypasses, so that test_mode cannot release it
+   bhd_reset_sync u_tap_reset_sync (
      .clk      (tck),
      .rst_n_in (trst_n),
-     .test_mode(1'b0),
-     .rst_n_out(tap_reset_n)
-   );
- 
-+  bhd_reset_sync u_tap_port_reset_sync (
-+    .clk      (tck),
-+    .rst_n_in (trst_n),
-+    .test_mode(1'b0),
-+    .rst_n_out(tap_port_reset_n)
-+  );
-+
-   // APB and its crossing
-   logic        apb_start;
-   logic [42:0] apb_source_request;
-@@ -99,6 +127,7 @@
+@@ -99,6 +116,7 @@
    ) u_apb (
      .pclk        (pclk),
      .rst_n       (apb_reset_n),
@@ -85,15 +65,19 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
      .apb_paddr   (apb_paddr),
      .apb_psel    (apb_psel),
      .apb_penable (apb_penable),
-@@ -154,6 +183,7 @@
-   ) u_tap (
-     .tck         (tck),
-     .rst_n       (tap_reset_n),
-+    .port_rst_n  (tap_port_reset_n),
-     .tms         (tms),
-     .tdi         (tdi),
-     .tdo         (tdo),
-@@ -225,10 +255,12 @@
+@@ -167,8 +185,9 @@
+   );
+ 
+   bhd_cdc #(
+-    .REQ_W(43),
+-    .RSP_W(33)
++    .REQ_W   (43),
++    .RSP_W   (33),
++    .WITHDRAW(1'b1)
+   ) u_tap_cdc (
+     .src_clk       (tck),
+     .src_rst_n     (tap_reset_n),
+@@ -225,10 +244,12 @@
    logic                  read_half;
    logic [9:0]            read_word;
  
@@ -110,7 +94,7 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
    logic                  framing_error;
    logic                  framing_clear;
  
-@@ -314,6 +346,8 @@
+@@ -314,6 +335,8 @@
      .abort_toggle  (abort_toggle),
      .late_toggle   (late_toggle),
      .lost_toggle   (lost_toggle),
@@ -119,7 +103,7 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
      .mbist_active  (mbist_active),
      .mbist_busy    (mbist_busy),
      .mbist_done    (mbist_done),
-@@ -387,8 +421,10 @@
+@@ -387,8 +410,10 @@
      .read_half           (read_half),
      .read_word           (read_word),
      .sample_dout         (sample_dout),
@@ -132,7 +116,7 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
      .framing_error       (framing_error),
      .framing_clear       (framing_clear),
      .mbist_active        (mbist_active),
-@@ -432,7 +468,8 @@
+@@ -432,7 +457,8 @@
      .pass_late         (pass_late),
      .pass_end_toggle   (pass_end_toggle),
      .pass_result_toggle(pass_result_toggle),
@@ -142,7 +126,7 @@ diff -ruN a/rtl/bhd.sv b/rtl/bhd.sv
    );
  
    // Engines, each with a gate for its front end and one for its FHT
-@@ -527,7 +564,12 @@
+@@ -527,7 +553,12 @@
      .rpt_data          (rpt_data),
      .rpt_valid         (rpt_valid),
      .rpt_ready         (rpt_ready),
@@ -286,7 +270,128 @@ diff -ruN a/rtl/bhd_capture.sv b/rtl/bhd_capture.sv
 diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
 --- a/rtl/bhd_cdc.sv
 +++ b/rtl/bhd_cdc.sv
-@@ -148,10 +148,10 @@
+@@ -2,7 +2,8 @@
+ 
+ module bhd_cdc #(
+   parameter int REQ_W = 43,
+-  parameter int RSP_W = 33
++  parameter int RSP_W = 33,
++  parameter bit WITHDRAW = 1'b0
+ ) (
+   input  logic             src_clk,
+   input  logic             src_rst_n,
+@@ -28,6 +29,7 @@
+ 
+   // Source link
+   logic             req_q;
++  logic             sent_q;
+   logic             release_q;
+   logic [REQ_W-1:0] request_q;
+   logic             ack_sync;
+@@ -54,7 +56,7 @@
+   );
+ 
+   assign link_start = src_start & ~core_down;
+-  assign link_done = req_q & ack_sync;
++  assign link_done = sent_q & ack_sync;
+ 
+   // Track the waiting access, or refuse it while the core is in reset
+   always_ff @(posedge src_clk or negedge src_rst_n) begin
+@@ -71,27 +73,67 @@
+     end
+   end
+ 
++  // Choose the resets of the source link
++  // The request crossing of the TAP withdraws its request line at once on
++  // trst_n or the core reset, whether tck runs or not, so that a request that
++  // waits behind a stopped tck is lost with the reset and not served again
++  // after it. The tck side keeps its own copy of the line (sent_q) and sees
++  // the core reset only through core_down, so no tck flip-flop samples a
++  // reset edge. The request word has no reset there: a reset that catches the
++  // edge that loads it holds the line low. The APB crossing resets its whole
++  // link with the core reset as pclk sees it.
++  logic line_reset_n;
++  logic link_reset_n;
++  logic word_reset_n;
++
++  assign line_reset_n = WITHDRAW ? src_rst_n & src_core_rst_n : src_core_rst_n;
++  assign link_reset_n = WITHDRAW ? src_rst_n : src_core_rst_n;
++  assign word_reset_n = WITHDRAW ? 1'b1 : src_core_rst_n;
++
+   // Run the source half of the handshake
+-  // The link is reset by the core reset alone. A source reset leaves a request
+-  // with the core until it is answered, and src_busy holds off the next start,
+-  // so that a stale acknowledge is never taken for a new request.
+-  always_ff @(posedge src_clk or negedge src_core_rst_n) begin
+-    if (!src_core_rst_n) begin
++  // A source reset of the APB crossing leaves a request with the core until
++  // it is answered, and src_busy holds off the next start, so that a stale
++  // acknowledge is never taken for a new request.
++  always_ff @(posedge src_clk or negedge line_reset_n) begin
++    if (!line_reset_n) begin
+       req_q <= 1'b0;
+-      release_q <= 1'b0;
+     end else if (link_start) begin
+       req_q <= 1'b1;
+     end else if (link_done) begin
+       req_q <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge src_clk or negedge link_reset_n) begin
++    if (!link_reset_n) begin
++      release_q <= 1'b0;
++    end else if (link_done) begin
+       release_q <= 1'b1;
+     end else if (release_q && !ack_sync) begin
+       release_q <= 1'b0;
+     end
+   end
+ 
++  // Keep the tck side's copy of the line, which ends with core_down
++  if (WITHDRAW) begin : withdraw
++    always_ff @(posedge src_clk or negedge link_reset_n) begin
++      if (!link_reset_n) begin
++        sent_q <= 1'b0;
++      end else if (core_down) begin
++        sent_q <= 1'b0;
++      end else if (link_start) begin
++        sent_q <= 1'b1;
++      end else if (link_done) begin
++        sent_q <= 1'b0;
++      end
++    end
++  end else begin : shared
++    assign sent_q = req_q;
++  end
++
+   // Hold the request word until the next start
+-  always_ff @(posedge src_clk or negedge src_core_rst_n) begin
+-    if (!src_core_rst_n) begin
++  always_ff @(posedge src_clk or negedge word_reset_n) begin
++    if (!word_reset_n) begin
+       request_q <= '0;
+     end else if (link_start) begin
+       request_q <= src_request;
+@@ -100,7 +142,7 @@
+ 
+   bhd_sync #(.WIDTH(1)) u_ack_sync (
+     .clk  (src_clk),
+-    .rst_n(src_core_rst_n),
++    .rst_n(link_reset_n),
+     .d    (ack_q),
+     .q    (ack_sync)
+   );
+@@ -109,7 +151,7 @@
+   assign src_done = refused_q | (waiting_q & (link_done | core_down));
+   assign src_error = refused_q | core_down;
+   assign src_response = response_q;
+-  assign src_busy = waiting_q | refused_q | req_q | release_q;
++  assign src_busy = waiting_q | refused_q | sent_q | release_q;
+ 
+   bhd_sync #(.WIDTH(1)) u_req_sync (
+     .clk  (dst_clk),
+@@ -148,10 +190,10 @@
    end
  
    // Hold the response until the next request is answered
@@ -666,15 +771,7 @@ diff -ruN a/rtl/bhd_search.sv b/rtl/bhd_search.sv
 diff -ruN a/rtl/bhd_tap.sv b/rtl/bhd_tap.sv
 --- a/rtl/bhd_tap.sv
 +++ b/rtl/bhd_tap.sv
-@@ -5,6 +5,7 @@
- ) (
-   input  logic        tck,
-   input  logic        rst_n,
-+  input  logic        port_rst_n,
-   input  logic        tms,
-   input  logic        tdi,
-   output logic        tdo,
-@@ -40,7 +41,7 @@
+@@ -40,7 +40,7 @@
    localparam logic [3:0] MBIST_CTRL = 4'b1001;
    localparam logic [3:0] MBIST_STATUS = 4'b1010;
  
@@ -683,26 +780,3 @@ diff -ruN a/rtl/bhd_tap.sv b/rtl/bhd_tap.sv
  
    // Register accesses on the core register port
    localparam logic [42:0] START_REQUEST = {1'b1, 10'h00C, 32'h0000_0001};
-@@ -117,8 +118,9 @@
-   end
- 
-   // Scan mode register, kept off the scan chains with the controller
--  always_ff @(posedge tck or negedge rst_n) begin
--    if (!rst_n) begin
-+  // test_mode and tdo take trst_n at once, whether tck runs or not.
-+  always_ff @(posedge tck or negedge port_rst_n) begin
-+    if (!port_rst_n) begin
-       test_mode_q <= 1'b0;
-     end else if (state_q == TEST_LOGIC_RESET) begin
-       test_mode_q <= 1'b0;
-@@ -201,8 +203,8 @@
-   end
- 
-   // Drive tdo from the falling edge
--  always_ff @(negedge tck or negedge rst_n) begin
--    if (!rst_n) begin
-+  always_ff @(negedge tck or negedge port_rst_n) begin
-+    if (!port_rst_n) begin
-       tdo_q <= 1'b0;
-     end else if (state_q == SHIFT_IR) begin
-       tdo_q <= ir_shift_q[0];

@@ -18,10 +18,10 @@ BALANCE_PCT = 1.0
 # this gap between their outlines
 LOCKUP_DISTANCE_UM = 20.0
 
-# The TAP's reset synchronizers reset its controller and test_mode and are
-# never bypassed, so they stay off the chains and hold their own output
-# through shift (release 1.2 adds the second, u_tap_port_reset_sync).
-HELD = ["u_tap_reset_sync.*", "u_tap_port_reset_sync.*"]
+# The TAP's reset synchronizer resets its controller and test_mode and is
+# never bypassed, so it stays off the chains and holds its own output
+# through shift.
+HELD = ["u_tap_reset_sync.*"]
 
 FIRST_STAGE = "*.stage1_q*"
 
@@ -110,7 +110,7 @@ def main():
     if missing:
         check.problem(f"{len(missing)} scan flip-flops are on no chain: {' '.join(missing[:5])}"
                       f"{' ...' if len(missing) > 5 else ''}")
-    check.step(f"{len(off)} scan flip-flops off the chains ({len(held)} of the TAP's reset synchronizers, held)")
+    check.step(f"{len(off)} scan flip-flops off the chains ({len(held)} of the TAP's reset synchronizer, held)")
 
     # Lengths and links
     flops = {}

@@ -1,8 +1,8 @@
 # Agate-BHD release 1.2 sign-off configuration
 # Release 1.2 is the release 1.1 database after the functional ECO of
 # flow/eco_function.tcl (report counters, ID and IDCODE, counting of events
-# in consecutive cycles, search_busy through the metric drain, and resets
-# asserted in step at the request crossings), judged here against
+# in consecutive cycles, search_busy through the metric drain, and the resets
+# of the request crossings), judged here against
 # the kit's standard-cell Liberty, revision 0.1.4. signoff/bhd_r12_lib013.toml
 # judges the same database with the platform's revision 0.1.3. The design,
 # RTL and bench are the patched copy that make eco-copy writes.
@@ -42,7 +42,7 @@ start = "build/flow/orfs/results/ihp-sg13g2/bhd/r11/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.report_count_q*", "u_regs.detect_count_q*", "u_regs.report_seen_q*", "u_regs.detect_seen_q*",
           "u_regs.*_seen_high_q*", "u_report.report_toggle*", "u_report.detect_toggle*", "u_report.lost_toggle_high*",
-          "u_capture.*_toggle_high*", "u_search.late_toggle_high*", "u_apb_port_reset_sync.*", "u_tap_port_reset_sync.*",
+          "u_capture.*_toggle_high*", "u_search.late_toggle_high*", "u_apb_port_reset_sync.*",
           "scan_lockup_eco12_*", "clkbuf_eco12_*"]
 reason = "release 1.2 adds 52 registers on leaves of their own (clkbuf_eco12_*) and lockup latches as new clock sinks; no clock cell of 1.1 changes"
 
@@ -153,21 +153,21 @@ from = ["u_tap_cdc.src_response"]
 to = ["u_tap.dr_q", "u_tap.snapshot_q"]
 reason = "MBIST status snapshot, held by the core while the acknowledge is high, and taken when the synchronized acknowledge is seen"
 
-# Resets. The core's synchronizer and the port synchronizers of presetn and
-# trst_n assert at once and release after two edges. The pclk and tck
-# synchronizers of the request crossings sample their reset as data, so
-# that they assert in step with their clock as well.
+# Resets. The core's and the TAP's synchronizers, the port synchronizer of
+# presetn and the tck side's synchronizer of the core reset assert at once and
+# release after two edges. The pclk synchronizers of the APB crossing sample
+# their reset as data, so that they assert in step with pclk as well.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
-reason = "core reset, released in core_clk"
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_tck_core_reset_sync.stage1_q", "u_tck_core_reset_sync.stage2_q"]
+reason = "core reset, released in core_clk, and seen in tck at once, so that a TAP request is withdrawn whether tck runs or not"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
-to = ["u_pclk_core_reset_sync.stage1_q", "u_tck_core_reset_sync.stage1_q"]
-reason = "core reset as the pclk and tck halves of the request crossings see it, sampled as data so that it asserts in step with their clocks, and waiting requests end"
+to = ["u_pclk_core_reset_sync.stage1_q"]
+reason = "core reset as the pclk half of the APB crossing sees it, sampled as data so that it asserts in step with pclk, and waiting accesses end"
 
 [[crossing]]
 scheme = "reset"
@@ -184,11 +184,5 @@ reason = "APB reset of the rest of the APB side, sampled as data so that it asse
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_tap_port_reset_sync.stage1_q", "u_tap_port_reset_sync.stage2_q"]
-reason = "TAP reset of test_mode and tdo, released in tck"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["trst_n"]
-to = ["u_tap_reset_sync.stage1_q"]
-reason = "TAP reset of the controller and the TAP side of its crossing, sampled as data so that it asserts in step with tck"
+to = ["u_tap_reset_sync.stage1_q", "u_tap_reset_sync.stage2_q"]
+reason = "TAP reset, asserted at once as IEEE 1149.1 requires, released in tck"
