@@ -360,8 +360,8 @@ flip-flops that drive apb_pready and apb_pslverr take presetn at once, from a
 synchronizer of their own. The TAP's crossing withdraws its request line at
 once on trst_n or the core reset instead. The tck side keeps its own copy of
 the line, which the core reset ends through a synchronizer, so no tck
-flip-flop samples a reset edge. The TAP's request word has no reset, because
-a reset that catches the edge that loads it holds the line low. The core's
+flip-flop samples a reset edge. The TAP's request word is cleared by trst_n
+alone, and a reset that catches the edge that loads it holds the line low. The core's
 response register has no reset, because the pclk or tck side may take the
 response in the cycle in which the core reset arrives.
 

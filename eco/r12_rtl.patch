@@ -297,7 +297,7 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
  
    // Track the waiting access, or refuse it while the core is in reset
    always_ff @(posedge src_clk or negedge src_rst_n) begin
-@@ -71,27 +73,67 @@
+@@ -71,27 +73,65 @@
      end
    end
  
@@ -307,16 +307,14 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
 +  // waits behind a stopped tck is lost with the reset and not served again
 +  // after it. The tck side keeps its own copy of the line (sent_q) and sees
 +  // the core reset only through core_down, so no tck flip-flop samples a
-+  // reset edge. The request word has no reset there: a reset that catches the
-+  // edge that loads it holds the line low. The APB crossing resets its whole
-+  // link with the core reset as pclk sees it.
++  // reset edge. The request word there takes trst_n alone: a reset that
++  // catches the edge that loads it holds the line low. The APB crossing
++  // resets its whole link with the core reset as pclk sees it.
 +  logic line_reset_n;
 +  logic link_reset_n;
-+  logic word_reset_n;
 +
 +  assign line_reset_n = WITHDRAW ? src_rst_n & src_core_rst_n : src_core_rst_n;
 +  assign link_reset_n = WITHDRAW ? src_rst_n : src_core_rst_n;
-+  assign word_reset_n = WITHDRAW ? 1'b1 : src_core_rst_n;
 +
    // Run the source half of the handshake
 -  // The link is reset by the core reset alone. A source reset leaves a request
@@ -368,12 +366,12 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
    // Hold the request word until the next start
 -  always_ff @(posedge src_clk or negedge src_core_rst_n) begin
 -    if (!src_core_rst_n) begin
-+  always_ff @(posedge src_clk or negedge word_reset_n) begin
-+    if (!word_reset_n) begin
++  always_ff @(posedge src_clk or negedge link_reset_n) begin
++    if (!link_reset_n) begin
        request_q <= '0;
      end else if (link_start) begin
        request_q <= src_request;
-@@ -100,7 +142,7 @@
+@@ -100,7 +140,7 @@
  
    bhd_sync #(.WIDTH(1)) u_ack_sync (
      .clk  (src_clk),
@@ -382,7 +380,7 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
      .d    (ack_q),
      .q    (ack_sync)
    );
-@@ -109,7 +151,7 @@
+@@ -109,7 +149,7 @@
    assign src_done = refused_q | (waiting_q & (link_done | core_down));
    assign src_error = refused_q | core_down;
    assign src_response = response_q;
@@ -391,7 +389,7 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
  
    bhd_sync #(.WIDTH(1)) u_req_sync (
      .clk  (dst_clk),
-@@ -148,10 +190,10 @@
+@@ -148,10 +188,10 @@
    end
  
    // Hold the response until the next request is answered
