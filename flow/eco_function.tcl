@@ -1220,6 +1220,14 @@ proc legalize_changed {} {
     }
   }
   detailed_placement
+
+  # Search wider for a cell that found no site
+  # Run 36 stopped here on one hold delay cell (DPL-0004) once the setup
+  # repair had filled the rows around the register unit.
+  if {[catch {check_placement -verbose} message]} {
+    puts "ECO legalize: $message, legalized again with a wider search"
+    detailed_placement -max_displacement {1000 600}
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
