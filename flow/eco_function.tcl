@@ -1184,11 +1184,26 @@ proc legalize_changed {} {
       lappend resized $inst
     }
   }
-  set core [$::block getCoreArea]
+  # Keep a resized cell inside its row, which ends at a macro's halo
+  # Run 36 stopped on a hold buffer of 1.0 that the setup repair upsized past
+  # a row's end (DPL-0004), since the cells of 1.1 are locked here.
+  set spans [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
   set restored 0
   foreach inst $resized {
     set box [$inst getBBox]
-    set clash [expr {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]}]
+    set clash 1
+    if {[dict exists $spans [$box yMin]]} {
+      foreach span [dict get $spans [$box yMin]] {
+        lassign $span x0 x1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+          set clash 0
+        }
+      }
+    }
     foreach other [dict get $rows [$box yMin]] {
       lassign $other x0 x1 neighbour
       if {$neighbour ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
@@ -1220,14 +1235,6 @@ proc legalize_changed {} {
     }
   }
   detailed_placement
-
-  # Search wider for a cell that found no site
-  # Run 36 stopped here on one hold delay cell (DPL-0004) once the setup
-  # repair had filled the rows around the register unit.
-  if {[catch {check_placement -verbose} message]} {
-    puts "ECO legalize: $message, legalized again with a wider search"
-    detailed_placement -max_displacement {1000 600}
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
