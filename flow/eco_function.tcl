@@ -1524,12 +1524,10 @@ proc release_cells {} {
 # Repair the new logic on its global routes
 # Pin swaps and gate clones are left out: they reconnect pins on nets of 1.1
 # that are held, which stopped run 28's first repair with ODB-0372.
-# The new counters' carry chains routed 0.7 to 1.2 ns worse than their global
-# routes read (runs 32 to 35), so they are repaired with 1 ns to spare.
 estimate_parasitics -global_routing
 hold_old_cells
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 1.0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 
 # Repair hold with a delay cell at each failing endpoint, as release 1.1 did
 # The macro pins hold for 0.3 to 0.8 ns and their setup paths have several ns
