@@ -70,6 +70,14 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      signed off 0.1.4
 34   mended ECO,    1e278b5   +0.001   0.00     +0.050   0         0     540,570     50.98%  12_function_mends.rst
      signed off
+35   TAP reset      e9b4ba1   -0.330   -        +0.051   0         -     -           -       13_tap_reset.rst
+     mend, 4 rounds
+36   margin 1 ns,   f304bd5   -        -        -        -         -     -           -       13_tap_reset.rst
+     DPL-0004
+37   margin 1 ns,   1c14f2d   -1.905   -        -        -         -     -           -       13_tap_reset.rst
+     stopped
+38   TAP reset      b76232a   +0.006   0.00     +0.051   0         0     541,183     51.00%  13_tap_reset.rst
+     mend, signed off
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -124,4 +132,8 @@ Runs 32 to 34 are the stage on the mended patch at 8 threads, and their
 slack is that of the sign-off at 0.1.4 (run 34 at 0.1.3: +0.299 ns setup,
 +0.075 ns hold). Run 32's sign-off failed on a tck clock buffer over the
 fanout limit and one M2.b marker; run 33's passed, but a lockup latch stood
-21.0 um from its flip-flop; run 34 is release 1.2.
+21.0 um from its flip-flop; run 34 was the 1.2 database until run 38.
+Runs 35 to 38 are the stage on the patch with the TAP reset mend, at 8
+threads. Runs 35 to 37 give the stage's own slack at 0.1.4 (run 35 after
+its last route, run 37 after its first), and run 38 that of its sign-off at
+0.1.4; run 38 is release 1.2.

@@ -24,17 +24,17 @@ start = "build/flow/orfs/results/ihp-sg13g2/bhd/r11/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.report_count_q*", "u_regs.detect_count_q*", "u_regs.report_seen_q*", "u_regs.detect_seen_q*",
           "u_regs.*_seen_high_q*", "u_report.report_toggle*", "u_report.detect_toggle*", "u_report.lost_toggle_high*",
-          "u_capture.*_toggle_high*", "u_search.late_toggle_high*", "u_apb_port_reset_sync.*",
+          "u_capture.*_toggle_high*", "u_search.late_toggle_high*", "u_apb_port_reset_sync.*", "u_tap_cdc.sent_q*",
           "scan_lockup_eco12_*", "clkbuf_eco12_*"]
-reason = "release 1.2 adds 52 registers on leaves of their own (clkbuf_eco12_*) and lockup latches as new clock sinks; no clock cell of 1.1 changes"
+reason = "release 1.2 adds 51 registers on leaves of their own (clkbuf_eco12_*) and lockup latches as new clock sinks; no clock cell of 1.1 changes"
 
-# From the plan of the change: 1,047 cells from the edit list and two cells
-# for each lockup latch, with room for repair and for the buffers of the
-# port reset nets; the 774 cells of the old cones behind the moved
-# endpoints; no other cell moves
+# From the plan of the change: 1,269 cells from the edit list and two cells
+# for each of the 10 lockup latches, with room for repair (run 38's repair
+# and closing rounds added 216); the 760 cells of the old cones behind the
+# moved endpoints; no other cell moves
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 1700
 
 [[goal]]
 figure = "cells_removed"
