@@ -173,6 +173,9 @@ same worst slack as sign-off within a picosecond, and one pin over the
 fanout limit that sign-off does not count (eco12_324/Y, 8 loads and an
 antenna diode). ``make read-paths`` at 0.1.4 gives +1.057 ns (M1), with 131
 of 34,993 drivers without parasitics, as in run 27.
+``make ir-reports`` at 0.1.4 (runs/ir/ir_reports_r12.txt) gives VDD drops
+of 0.139% in shift, 0.369% in capture and 0.490% in MBIST at 1.25 times
+each mode's power, against 2%.
 
 Not run on run 38: ``make signoff`` from a fresh clone (the database was
 built by ``make eco-function`` in a checkout whose build folder started

@@ -77,7 +77,7 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Clock-pin slew, typical corner | at most 150 ps | 109.1 ps; 108.0 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.559 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
 | Static IR drop per rail, search | 1.6% at search power | 0.333% (3.60 mV) at 38.82 mW; 0.328% at 38.24 mW | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | not run on run 34 (run 27: 0.137%, 0.381%, 0.488%) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
 | DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
 | Idle standard-cell power | at most 15% of full load | 8.91% (2.643 of 29.667 mW, slow corner, extracted, cells at 0.1.4) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
 | Longest chain against shortest | within 1% | 0.00% (441 flops in every chain, 153 lockup latches, at most 11.0 um from their flip-flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
