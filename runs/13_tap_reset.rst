@@ -177,7 +177,26 @@ of 34,993 drivers without parasitics, as in run 27.
 of 0.139% in shift, 0.369% in capture and 0.490% in MBIST at 1.25 times
 each mode's power, against 2%.
 
-Not run on run 38: ``make signoff`` from a fresh clone (the database was
-built by ``make eco-function`` in a checkout whose build folder started
-empty, after ``make eco-liberty`` there), ``make handoff``, and the read
-paths at 0.1.3.
+``make handoff`` wrote the views of run 38 twice, with the kit's 0.1.4
+into build/handoff and with the platform's 0.1.3 into build/handoff_lib013,
+and read both sets back (``handoff-readback: PASS`` twice, 6 minutes 39 s at
+4 threads). The read-back found each SDC standing alone and the same when
+written again, with the check_setup warnings of runs/07 (two or three
+unconstrained inputs in func, mbist and tap); each Liberty model linked with
+193 pins and 101 clock-to-output, 74 hold and 78 (func) or 74 (shift) setup
+arcs, core_clk to rpt_valid 3.90 ns slow and 1.59 ns fast at 0.1.4; the DEF
+136,366 instances and 34,993 nets on a 2,291.04 x 1,527.12 um die; the LEF
+193 signal pins and obstructions over at least 99.9% of each layer; the GDS
+one top cell, bhd, with 414 cells. The model sessions, on the views' own
+extraction, read worst setup and hold of +0.006 and +0.047 ns at 0.1.4 and
++0.282 and +0.073 ns at 0.1.3 in func, against sign-off's +0.006/+0.051 and
++0.281/+0.073 ns.
+
+``make read-paths`` at 0.1.3 (the SPEF of the bhd-r12-lib013 sign-off run)
+gives +1.077 ns (M1), against +1.057 ns at 0.1.4. Both runs find the same
+131 drivers without parasitics: 128 are the B_DOUT pins of the four metric
+banks (the 2P macros), whose nets have no load, and three are the inputs
+apb_paddr[1:0] and apb_penable, which have no load either, since the APB
+unit takes an access in its setup phase and decodes word addresses.
+``report_parasitic_annotation -report_unannotated`` on run 38 with the
+0.1.4 sign-off SPEF listed them.

@@ -86,13 +86,14 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
 | Control outputs known after reset | no X | none unknown, RTL and final netlist | none unknown, RTL and final netlist | same | make reset-x |
 | Lockup-latch exception outside shift | proved | 153 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
-| SRAM read-path slack, func, slow | 0 ns | +1.057 ns (M1), at 0.1.4 only | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
+| SRAM read-path slack, func, slow | 0 ns | +1.057 ns (M1); +1.077 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
 `make handoff` writes the views of the current release for the chip top
 from its final database into build/handoff and reads each one back (runs/07).
-It points at release 1.2 (run 38's database, runs/13), and
+It points at release 1.2 (run 38's database, runs/13; both sets written
+and read back there), and
 `make handoff-1.1` and `make handoff-1.0` write the views of those releases
 (each built and read back once, runs/11): GDS,
 DEF, the scan-stitched netlist, a LEF abstract, Liberty timing models for
@@ -109,7 +110,10 @@ which Liberty revision each release was closed against, the pin order
 and MBIST (runs/ir), `make read-paths` the SRAM read paths and
 `make port-hold` the hold slack from each test input. These targets take the
 standard-cell Liberty from `STDCELL_LIB_DIR`, by default the flow platform's
-0.1.3.
+0.1.3. The read paths and the hand-off extraction count 131 drivers without
+parasitics: the B_DOUT pins of the four metric banks and the inputs
+apb_paddr[1:0] and apb_penable, none of which has a load (the APB unit takes
+an access in its setup phase and decodes word addresses).
 
 ## Test command
 
@@ -165,9 +169,7 @@ signoff/pending is empty. What is open, and what the runs did not check:
 - On 1.2 (run 38), `make signoff` from a fresh clone was not run; the
   database was built by `make eco-function` in a checkout whose build
   folder started empty this session, from the 1.0 and 1.1 databases that
-  `make eco-liberty` rebuilt there. `make handoff` was not run on run 38
-  (its views were last written from run 34), and the read paths were read
-  at 0.1.4 only.
+  `make eco-liberty` rebuilt there.
 - The project's timing reports of run 38 (runs/timing/1.2-*) show one pin
   over the fanout limit, eco12_324/Y, with 8 loads and an antenna diode;
   sign-off's electrical check, which does not count diodes, passes it at 8.
@@ -190,8 +192,6 @@ signoff/pending is empty. What is open, and what the runs did not check:
 - The bench's runs take about 41 to 52 s together against the sign-off
   tool's 40 s guide (a note, not a failure), so gatesim and mutants are
   slower.
-- `make read-paths` and the hand-off extraction of run 27 each found 131
-  drivers without parasitics, which were not looked into.
 - The stage writes back the wires of 1.1 only where a wire with an extended
   point provably continues a straight segment; 2,320 nets of 1.1 are routed
   again for that reason alone (the router misreads a turn into such a point,
