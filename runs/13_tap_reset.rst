@@ -168,7 +168,7 @@ trst_n now reaches the timed flip-flops 3.1 ns after it falls, and in case
 d the core reset reaches the TAP's flip-flops through core_down 250 to 350
 ns later, as before.
 
-``make timing-reports`` at both revisions (runs/timing/1.2-*) shows the
+``make timing-reports`` at both revisions (``runs/timing/1.2-*``) shows the
 same worst slack as sign-off within a picosecond, and one pin over the
 fanout limit that sign-off does not count (eco12_324/Y, 8 loads and an
 antenna diode). ``make read-paths`` at 0.1.4 gives +1.057 ns (M1), with 131
@@ -200,3 +200,31 @@ apb_paddr[1:0] and apb_penable, which have no load either, since the APB
 unit takes an access in its setup phase and decodes word addresses.
 ``report_parasitic_annotation -report_unannotated`` on run 38 with the
 0.1.4 sign-off SPEF listed them.
+
+Run 39: make signoff from a fresh clone
+---------------------------------------
+
+``make signoff`` ran on a fresh clone of c08fe51 with an empty build folder,
+at 8 threads, in 140 minutes 34 s (8,434 s). It rebuilt the 1.0 database
+(``make eco``), the 1.1 database (``make eco-liberty``) and the 1.2 database
+(``make eco-function``); the final netlists of all three and the 1.2 DEF are
+byte for byte those of the checkout that made run 38, and the stage's timing
+check before and after passed. Both sign-off runs passed with the record
+check comparing all 25 figures with the rows of run 38 in runs/signoff.csv::
+
+   SIGNOFF PASS bhd-r12: 31 passed; not applicable: rebuilt, levels, faults
+     setup_slack_ns=0.005556 hold_slack_ns=0.050711 power_mw=38.823
+   SIGNOFF PASS bhd-r12-lib013: 31 passed; not applicable: rebuilt, levels, faults
+     setup_slack_ns=0.15258 hold_slack_ns=0.072578 power_mw=38.244
+
+The project's checks then passed on the rebuilt database: scan-chains,
+scan-shift, bist-netlist, reset-x, idle-power (8.91%, 2.643 of 29.667 mW),
+hold-area (873 cells, 2.57%), clock-report and lockup-proof, and port-hold
+at 0.1.3 (+0.141 ns, tdi) and 0.1.4 (+0.125 ns, scan_in[2]). The mutants
+inside the sign-off runs left the same two survivors (21 and 28). The
+reset race check, the reports of the hand-over and the hand-off views were
+not run again on this rebuild; they were made on run 38's database, which
+this run reproduced.
+
+A CI dry run of c08fe51 on a clean clone (empty HOME, nice 19, beside
+run 39) passed in 930 s.

@@ -67,7 +67,7 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
 32   mended ECO,    e188aa3   +0.066   0.00     +0.052   0         1     -           -       12_function_mends.rst
      sign-off fails
 33   mended ECO,    e2fb4b8   +0.078   0.00     +0.052   0         0     540,593     -       12_function_mends.rst
-     signed off 0.1.4
+     signed 0.1.4
 34   mended ECO,    1e278b5   +0.001   0.00     +0.050   0         0     540,570     50.98%  12_function_mends.rst
      signed off
 35   TAP reset      e9b4ba1   -0.330   -        +0.051   0         -     -           -       13_tap_reset.rst
@@ -77,7 +77,9 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
 37   margin 1 ns,   1c14f2d   -1.905   -        -        -         -     -           -       13_tap_reset.rst
      stopped
 38   TAP reset      b76232a   +0.006   0.00     +0.051   0         0     541,183     51.00%  13_tap_reset.rst
-     mend, signed off
+     mend, signed
+39   release 1.2,   c08fe51   +0.006   0.00     +0.051   0         0     541,183     51.00%  13_tap_reset.rst
+     fresh clone
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -136,4 +138,6 @@ fanout limit and one M2.b marker; run 33's passed, but a lockup latch stood
 Runs 35 to 38 are the stage on the patch with the TAP reset mend, at 8
 threads. Runs 35 to 37 give the stage's own slack at 0.1.4 (run 35 after
 its last route, run 37 after its first), and run 38 that of its sign-off at
-0.1.4; run 38 is release 1.2.
+0.1.4; run 38 is release 1.2. Run 39 is one ``make signoff`` of commit
+c08fe51 from an empty build folder, which rebuilt run 38's netlist and DEF
+byte for byte and signed them off again at both revisions.

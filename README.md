@@ -16,15 +16,21 @@ routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
 
-**Status: release 1.2, with the TAP reset mended, is built (run 38) and
-signed off at both standard-cell Liberty revisions, and the project's checks
-pass on it; `make signoff` was not run from a fresh clone on it, and release
-1.1 stays the last release run from a fresh clone.** Run 38 (runs/13) is the
-1.2 stage on the release 1.1 database with the current patches, and both
-sign-off runs with `--record` gave SIGNOFF PASS on it: bhd-r12
-(signoff/bhd_r12.toml, the kit's Liberty 0.1.4, with a frozen table against
-1.1) and bhd-r12-lib013 (signoff/bhd_r12_lib013.toml, the flow platform's
-0.1.3). Its setup margin at 0.1.4 is +0.006 ns, on a report counter bit.
+**Status: release 1.2, with the TAP reset mended, is built (run 38),
+signed off at both standard-cell Liberty revisions, and rebuilt and signed
+off by `make signoff` from a fresh clone (run 39); the project's checks pass
+on it.** Run 38 (runs/13) is the 1.2 stage on the release 1.1 database with
+the current patches, and both sign-off runs with `--record` gave SIGNOFF PASS
+on it: bhd-r12 (signoff/bhd_r12.toml, the kit's Liberty 0.1.4, with a frozen
+table against 1.1) and bhd-r12-lib013 (signoff/bhd_r12_lib013.toml, the flow
+platform's 0.1.3). Its setup margin at 0.1.4 is +0.006 ns, on a report
+counter bit. Run 39 is one `make signoff` of commit c08fe51 from a fresh
+clone with an empty build folder: it rebuilt the 1.0, 1.1 and 1.2 databases
+(final netlists of all three and the 1.2 DEF byte for byte those of run 38's
+checkout), gave SIGNOFF PASS
+in both configurations with the record check comparing all 25 figures
+(31 checks passed in each), and passed every project check and port-hold at
+both revisions, in 141 minutes.
 Release 1.1 is commit edefdd2. One `make signoff` of that commit from a
 fresh clone with an empty build folder (run 16, runs/10) rebuilt the release
 1.0 database, ran the Liberty ECO on it, and gave SIGNOFF PASS in both
@@ -48,6 +54,10 @@ fails on the crossings of the patch before the first mends and passes on
 run 38's database (all 126 steps of its four cases).
 Runs 27 (the first patch) and 34 (before the TAP reset mend) were 1.2
 databases with faults; both are replaced by run 38.
+Run 38 comes from the same ECO stage as they did (`make eco-function`,
+flow/eco_function.tcl) with the current patches, so no ECO script, patch or
+metal change became unneeded: every one in eco/ and flow/ runs in
+`make signoff` at the current commit, and there are no metal-only ECOs.
 
 ## Targets and results
 
@@ -61,7 +71,7 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 
 | Target | Limit | Release 1.2 (run 38) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record` | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
+| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; run 39 from a fresh clone 31 passed each, record 25 of 25 | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
 | Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
 | Instances at first synthesis | nearest 32,000 | not applicable (ECO) | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
 | Bench on RTL and both netlists | every run passes | 17 of 17 on the RTL; gatesim 24 of 24 | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
@@ -130,7 +140,7 @@ constraints, illegal macros, unconnected supplies); `signoff run --early` on
 the placed database; the floorplan check; the TAP table bench on the 1.2
 copy, whose interface the document describes; and `make lockup-proof` on its
 small bad cases, each of which must fail. On a clean clone with an empty
-HOME it took 1,476 s at commit f065cf0, at the lowest priority beside
+HOME it took 930 s at commit c08fe51, at the lowest priority beside
 other runs.
 
 `make signoff` builds release 1.2 from a clean checkout: synthesis,
@@ -166,10 +176,6 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 
 signoff/pending is empty. What is open, and what the runs did not check:
 
-- On 1.2 (run 38), `make signoff` from a fresh clone was not run; the
-  database was built by `make eco-function` in a checkout whose build
-  folder started empty this session, from the 1.0 and 1.1 databases that
-  `make eco-liberty` rebuilt there.
 - The project's timing reports of run 38 (runs/timing/1.2-*) show one pin
   over the fanout limit, eco12_324/Y, with 8 loads and an antenna diode;
   sign-off's electrical check, which does not count diodes, passes it at 8.
