@@ -176,6 +176,10 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 
 signoff/pending is empty. What is open, and what the runs did not check:
 
+- Run 39 (`make signoff` from a fresh clone) did not run `make reset-race`,
+  the hand-over reports (timing, IR, read paths) or `make handoff` again;
+  those come from run 38's database, whose netlist and DEF run 39 rebuilt
+  byte for byte.
 - The project's timing reports of run 38 (runs/timing/1.2-*) show one pin
   over the fanout limit, eco12_324/Y, with 8 loads and an antenna diode;
   sign-off's electrical check, which does not count diodes, passes it at 8.
