@@ -112,7 +112,9 @@ An access ends with apb_pslverr, and has no effect, when:
 - its address is not in the map below, or it writes a read-only register;
 - the core is in reset, as the pclk side sees it, at any time while the
   access waits for its answer (ID and CONFIG excepted). A plan write that
-  meets the core reset may already have written its entry;
+  meets the core reset may already have written its entry, and a write that
+  begins before the fifth rising edge of pclk after a core reset shorter
+  than two rising edges of pclk may have taken effect;
 - it writes the plan window while commit_pending is set or MBIST runs, or
   reads the plan window while MBIST runs;
 - it writes COMMIT with bit 0 set while commit_pending is already set.
