@@ -306,7 +306,8 @@ trst_n
    test_mode to 0, without a tck edge. The TAP stays in Test-Logic-Reset
    through the first two rising edges of tck after trst_n rises, whatever
    tms is. A TAP request that waits on the core is withdrawn, and may or may
-   not have taken effect.
+   not have taken effect. Whether it takes effect depends only on when
+   trst_n falls, and not on an APB access that the core serves first.
 
 Where requests meet
 -------------------

@@ -360,8 +360,14 @@ flip-flops that drive apb_pready and apb_pslverr take presetn at once, from a
 synchronizer of their own. The TAP's crossing withdraws its request line at
 once on trst_n or the core reset instead. The tck side keeps its own copy of
 the line, which the core reset ends through a synchronizer, so no tck
-flip-flop samples a reset edge. The TAP's request word is cleared by trst_n
-alone, and a reset that catches the edge that loads it holds the line low. The core's
+flip-flop samples a reset edge. Both request words are cleared by the core
+reset alone, because the core takes a word one or more cycles after it has
+seen the line, and only a reset that the core shares may change the word in
+between. trst_n withdraws the TAP's line and leaves its word as it is. The
+core reset as pclk sees it clears the APB word while the core is in reset or,
+after a core reset that spans a single rising edge of pclk, at least two
+core_clk edges before the core can take it, so the core then reads ID, which
+has no effect. The core's
 response register has no reset, because the pclk or tck side may take the
 response in the cycle in which the core reset arrives.
 
