@@ -11,6 +11,7 @@ RACE_DB      ?= $(R12_RESULTS)/6_final.odb
 RACE_NETLIST ?= $(RACE_DB:.odb=.v)
 RACE_WORK    ?= build/checks/reset_race
 RACE_BENCH   ?= $(R12_SRC)/tb
+RACE_CASES   ?= abcde
 RACE_JOBS    ?= 8
 # Steps per simulation: each case has at most 42 steps, and a step of a TAP
 # case simulates about 10 us with MBIST running, so each case is split
@@ -20,5 +21,5 @@ RACE_TIMEOUT ?= 3600
 .PHONY: reset-race
 reset-race: eco-copy
 	$(CHECKS_PYTHON) scripts/reset_race.py --db $(RACE_DB) --netlist $(RACE_NETLIST) --work $(RACE_WORK) \
-	  --bench $(RACE_BENCH) --jobs $(RACE_JOBS) --chunk $(RACE_CHUNK) \
+	  --bench $(RACE_BENCH) --cases $(RACE_CASES) --jobs $(RACE_JOBS) --chunk $(RACE_CHUNK) \
 	  --timeout $(RACE_TIMEOUT)

@@ -17,11 +17,12 @@ CASES = {
     "b": "trst_n across the tck edge that loads a status request after an MBIST start",
     "c": "core_rst_n across the pclk edge that ends an answered CTRL read",
     "d": "core_rst_n across the tck edge that ends an MBIST_STATUS request",
+    "e": "trst_n across the core_clk edge at which u_regs latches the TAP's start word",
 }
 
 # Flip-flops that the bench times, by their RTL names and the names that
-# synthesis may give them instead. Bit 0 of the TAP request word is set in
-# a start alone.
+# synthesis may give them instead. Bit 0 of the TAP request word, and of the
+# core's copy of it, is set in a start alone.
 PROBES = {
     "apb_req": ["u_apb_cdc.req_q"],
     "tap_req": ["u_tap_cdc.req_q"],
@@ -30,6 +31,9 @@ PROBES = {
     "apb_data": ["u_apb.prdata_q[0]", "u_apb.apb_prdata[0]"],
     "tap_flight": ["u_tap.status_in_flight_q"],
     "tap_snapshot": ["u_tap.snapshot_q[20]"],
+    "regs_start": ["u_regs.request_q[0]"],
+    "regs_write": ["u_regs.request_q[42]"],
+    "mbist_flight": ["u_regs.start_flight_q"],
 }
 WATCHED = ("u_apb.", "u_apb_cdc.", "u_tap.", "u_tap_cdc.", "u_regs.", "u_mbist.")
 
@@ -186,7 +190,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="its final netlist")
     parser.add_argument("--work", default=str(ROOT / "build/checks/reset_race"))
     parser.add_argument("--bench", default=str(ROOT / "tb"), help="folder of bhd_race_tb.sv and bhd_race_cells.v")
-    parser.add_argument("--cases", default="abcd")
+    parser.add_argument("--cases", default="abcde")
     parser.add_argument("--step-ps", type=int, default=50)
     parser.add_argument("--margin-ps", type=int, default=500, help="half width of each window")
     parser.add_argument("--jobs", type=int, default=4)
