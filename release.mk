@@ -34,9 +34,12 @@ eco-copy:
 	rsync -rc --delete $(R12_STAGING)/ $(R12_SRC)/
 	@echo "eco-copy: patched sources in $(R12_SRC)"
 
-# Synthesize the patched RTL with the project's settings
+# Synthesize the patched RTL with the project's settings, but map it with
+# ABC's speed script. Only the changed cones are taken from this synthesis,
+# and the area script shared the counters' carry into one chain of about 20
+# gates through every upper bit (run 40 missed setup by 0.118 ns there).
 eco-synth: eco-copy
-	$(MAKE) --no-print-directory synth BHD_WORK=$(R12_FLOW) BHD_RTL="$(R12_RTL)"
+	$(MAKE) --no-print-directory synth BHD_WORK=$(R12_FLOW) BHD_RTL="$(R12_RTL)" ABC_AREA=0
 
 # Find the changed logic and write the edit list
 # Both syntheses are also taken to Yosys's internal gates, where the

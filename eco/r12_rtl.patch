@@ -528,7 +528,7 @@ diff -ruN a/rtl/bhd_regs.sv b/rtl/bhd_regs.sv
  
    // Latch a request, decode it in the next cycle, and answer then or when the plan access ends
    always_ff @(posedge reg_clk or negedge rst_n) begin
-@@ -306,36 +344,70 @@
+@@ -306,36 +344,68 @@
      end
    end
  
@@ -536,10 +536,9 @@ diff -ruN a/rtl/bhd_regs.sv b/rtl/bhd_regs.sv
 -  function automatic logic [15:0] count_next(logic [15:0] count, logic event_seen, logic clear);
 +  // Count events from the other units
 +  // Saturate from the count's own bits, so that the select does not wait for the carry
-+  // The carry out of the two low bits selects the upper bits or their
-+  // increment, which comes from the count's own bits alone. The events come
-+  // from units across the block, and with the carry inside the increment
-+  // synthesis rippled them through every upper bit.
++  // The carry out of the two low bits enters each upper bit through a run of
++  // the count's own ones, because the events come from units across the block
++  // and synthesis rippled them through all sixteen bits of an adder.
 +  function automatic logic [15:0] count_next(logic [15:0] count, logic [1:0] events, logic clear);
 +    logic [2:0]  low_sum;
 +    logic [13:0] ones;
@@ -547,12 +546,11 @@ diff -ruN a/rtl/bhd_regs.sv b/rtl/bhd_regs.sv
 +    logic        full;
 +    low_sum = {1'b0, count[1:0]} + {1'b0, events};
 +    ones[0] = count[2];
-+    high[0] = ~count[2];
++    high[0] = count[2] ^ low_sum[2];
 +    for (int bit_index = 1; bit_index < 14; bit_index++) begin
 +      ones[bit_index] = ones[bit_index - 1] & count[bit_index + 2];
-+      high[bit_index] = count[bit_index + 2] ^ ones[bit_index - 1];
++      high[bit_index] = count[bit_index + 2] ^ (low_sum[2] & ones[bit_index - 1]);
 +    end
-+    high = low_sum[2] ? high : count[15:2];
 +    full = ones[13] & low_sum[2];
      if (clear) begin
 -      return {15'd0, event_seen};
