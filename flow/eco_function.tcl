@@ -1544,6 +1544,10 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[$inst isDoNotTouch]} continue
     if {![[$inst getMaster] isBlock] && (![string is double -strict $setup] || $setup < 1.0)} continue
     set iterm [sta::sta_to_db_pin $pin]
+
+    # Leave a pin on a held net of 1.1 to the closing rounds, which release
+    # every net; insert_buffer stops on it (RSZ-3017 in run 42)
+    if {[[$iterm getNet] isDoNotTouch]} continue
     lassign [$iterm getAvgXY] found x y
     insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
