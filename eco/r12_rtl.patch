@@ -297,7 +297,7 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
  
    // Track the waiting access, or refuse it while the core is in reset
    always_ff @(posedge src_clk or negedge src_rst_n) begin
-@@ -71,25 +73,67 @@
+@@ -71,27 +73,65 @@
      end
    end
  
@@ -307,8 +307,9 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
 +  // waits behind a stopped tck is lost with the reset and not served again
 +  // after it. The tck side keeps its own copy of the line (sent_q) and sees
 +  // the core reset only through core_down, so no tck flip-flop samples a
-+  // reset edge. The APB crossing resets its whole link with the core reset
-+  // as pclk sees it.
++  // reset edge. The request word there takes trst_n alone: a reset that
++  // catches the edge that loads it holds the line low. The APB crossing
++  // resets its whole link with the core reset as pclk sees it.
 +  logic line_reset_n;
 +  logic link_reset_n;
 +
@@ -363,15 +364,14 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
 +  end
 +
    // Hold the request word until the next start
-+  // Only the core reset clears the word, because the core takes it some
-+  // cycles after it has seen the line, and a source reset in between would
-+  // change it under the core's capturing edge. A source reset withdraws the
-+  // line instead. The core reset as pclk sees it clears the word at least two
-+  // core_clk edges before the core can take it, or while the core is in reset.
-   always_ff @(posedge src_clk or negedge src_core_rst_n) begin
-     if (!src_core_rst_n) begin
+-  always_ff @(posedge src_clk or negedge src_core_rst_n) begin
+-    if (!src_core_rst_n) begin
++  always_ff @(posedge src_clk or negedge link_reset_n) begin
++    if (!link_reset_n) begin
        request_q <= '0;
-@@ -100,7 +144,7 @@
+     end else if (link_start) begin
+       request_q <= src_request;
+@@ -100,7 +140,7 @@
  
    bhd_sync #(.WIDTH(1)) u_ack_sync (
      .clk  (src_clk),
@@ -380,7 +380,7 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
      .d    (ack_q),
      .q    (ack_sync)
    );
-@@ -109,7 +153,7 @@
+@@ -109,7 +149,7 @@
    assign src_done = refused_q | (waiting_q & (link_done | core_down));
    assign src_error = refused_q | core_down;
    assign src_response = response_q;
@@ -389,7 +389,7 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
  
    bhd_sync #(.WIDTH(1)) u_req_sync (
      .clk  (dst_clk),
-@@ -148,10 +192,10 @@
+@@ -148,10 +188,10 @@
    end
  
    // Hold the response until the next request is answered

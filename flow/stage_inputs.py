@@ -28,6 +28,8 @@ STAGES = {
                          "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "eco_function": ([], ["flow/eco_function.tcl", "constraints/bhd_flow.sdc",
                           "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
+    "eco_tap_word": ([], ["flow/eco_tap_word.tcl", "constraints/bhd_flow.sdc",
+                          "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "checks": ([], ["constraints/*.sdc", "flow/check_stage.tcl"]),
 }
 

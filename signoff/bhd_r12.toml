@@ -2,21 +2,23 @@
 # Release 1.2 is the release 1.1 database after the functional ECO of
 # flow/eco_function.tcl (report counters, ID and IDCODE, counting of events
 # in consecutive cycles, search_busy through the metric drain, and the resets
-# of the request crossings), judged here against
+# of the request crossings), with the reset of the TAP's request word moved
+# by flow/eco_tap_word.tcl on its routed database, judged here against
 # the kit's standard-cell Liberty, revision 0.1.4. signoff/bhd_r12_lib013.toml
 # judges the same database with the platform's revision 0.1.3. The design,
 # RTL and bench are the patched copy that make eco-copy writes.
 include = "signoff/bhd.limits.toml"
 name = "bhd-r12"
-design = "build/r12/src/design.json"
+design = "build/r12/final/design.json"
 patience = 4
 
 # The reference for equivalence is the 1.0 synthesis with the changed cones
 # replaced from the synthesis of the patched RTL (scripts/eco_diff.py), so
 # that the logic that did not change is compared with the netlist it was
-# built from.
+# built from, with the request word's reset moved as on the routed database
+# (scripts/eco_tap_word_synth.py).
 [files]
-synth = "build/r12/eco/bhd_r12_synth.v"
+synth = "build/r12/eco/bhd_r12_final_synth.v"
 odb = "build/flow/orfs/results/ihp-sg13g2/bhd/r12/6_final.odb"
 gds = "build/flow/orfs/results/ihp-sg13g2/bhd/r12/6_final.gds"
 
@@ -69,7 +71,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # which the search never uses), so that MBIST must find it
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = "build/r12/src/tb/sram_2p_stuck_bit.v"
+model = "build/r12/final/tb/sram_2p_stuck_bit.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -3,15 +3,16 @@
 # platform's standard-cell Liberty, revision 0.1.3, at every corner.
 include = "signoff/bhd.limits.toml"
 name = "bhd-r12-lib013"
-design = "build/r12/src/design.json"
+design = "build/r12/final/design.json"
 patience = 4
 
 # The reference for equivalence is the 1.0 synthesis with the changed cones
 # replaced from the synthesis of the patched RTL (scripts/eco_diff.py), so
 # that the logic that did not change is compared with the netlist it was
-# built from.
+# built from, with the request word's reset moved as on the routed database
+# (scripts/eco_tap_word_synth.py).
 [files]
-synth = "build/r12/eco/bhd_r12_synth.v"
+synth = "build/r12/eco/bhd_r12_final_synth.v"
 odb = "build/flow/orfs/results/ihp-sg13g2/bhd/r12/6_final.odb"
 gds = "build/flow/orfs/results/ihp-sg13g2/bhd/r12/6_final.gds"
 
@@ -51,7 +52,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # which the search never uses), so that MBIST must find it
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = "build/r12/src/tb/sram_2p_stuck_bit.v"
+model = "build/r12/final/tb/sram_2p_stuck_bit.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
