@@ -80,6 +80,17 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      mend, signed
 39   release 1.2,   c08fe51   +0.006   0.00     +0.051   0         0     541,183     51.00%  13_tap_reset.rst
      fresh clone
+40   word on core   4330e9f   -0.118   -        +0.052   0         -     -           -       14_tap_word.rst
+     reset, 8 rounds
+41   carry select   f11c19c   -2.444   -        -        -         -     -           -       14_tap_word.rst
+42   speed mapping, d827dc3   -        -        -        -         -     -           -       14_tap_word.rst
+     RSZ-3017
+43   speed mapping, ece7780   -0.292   -        +0.052   0         -     -           -       14_tap_word.rst
+     8 rounds
+44   word ECO on    3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00% 14_tap_word.rst
+     run 38, signed
+45   release 1.2,   3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00% 14_tap_word.rst
+     fresh clone
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -140,4 +151,9 @@ threads. Runs 35 to 37 give the stage's own slack at 0.1.4 (run 35 after
 its last route, run 37 after its first), and run 38 that of its sign-off at
 0.1.4; run 38 is release 1.2. Run 39 is one ``make signoff`` of commit
 c08fe51 from an empty build folder, which rebuilt run 38's netlist and DEF
-byte for byte and signed them off again at both revisions.
+byte for byte and signed them off again at both revisions. Runs 40 to 43 are
+the 1.2 stage with the mended request word in its synthesis, at 8 threads,
+with the stage's own slack at 0.1.4 (run 41 after its first route, when it
+was stopped). Run 44 is run 38's stage followed by the request word's ECO
+on its routed database, release 1.2, with the slack of its sign-off at
+0.1.4; run 45 is one ``make signoff`` of it from an empty build folder.

@@ -11,26 +11,26 @@ eight scan chains.
 
 ![Routed block](runs/route.png)
 
-The routed block of release 1.2 (run 38, `make picture` from the flow's final
+The routed block of release 1.2 (run 38 before the request word ECO, `make picture` from the flow's final
 routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
 
-**Status: release 1.2, with the TAP reset mended, is built (run 38),
-signed off at both standard-cell Liberty revisions, and rebuilt and signed
-off by `make signoff` from a fresh clone (run 39); the project's checks pass
-on it.** Run 38 (runs/13) is the 1.2 stage on the release 1.1 database with
-the current patches, and both sign-off runs with `--record` gave SIGNOFF PASS
-on it: bhd-r12 (signoff/bhd_r12.toml, the kit's Liberty 0.1.4, with a frozen
-table against 1.1) and bhd-r12-lib013 (signoff/bhd_r12_lib013.toml, the flow
-platform's 0.1.3). Its setup margin at 0.1.4 is +0.006 ns, on a report
-counter bit. Run 39 is one `make signoff` of commit c08fe51 from a fresh
-clone with an empty build folder: it rebuilt the 1.0, 1.1 and 1.2 databases
-(final netlists of all three and the 1.2 DEF byte for byte those of run 38's
-checkout), gave SIGNOFF PASS
-in both configurations with the record check comparing all 25 figures
-(31 checks passed in each), and passed every project check and port-hold at
-both revisions, in 141 minutes.
+**Status: release 1.2, with the TAP's request word mended, is built (run 44)
+and signed off at both standard-cell Liberty revisions; the project's checks
+and the reset race check pass on it.** Run 44 (runs/14) is the 1.2 stage of
+run 38 followed by a small ECO on its routed database (flow/eco_tap_word.tcl):
+one multiplexer forms the tck side's core reset for the TAP's request word,
+whose three flip-flops move their RESET_B pins onto it. Both sign-off runs
+with `--record` gave SIGNOFF PASS: bhd-r12 (the kit's Liberty 0.1.4) with
+setup +0.010 ns on a report counter bit and hold +0.050 ns, and
+bhd-r12-lib013 (the platform's 0.1.3) with +0.151 ns (tdo, shift) and
++0.069 ns. Run 45 is one `make signoff` of commit 3d1753f from a fresh clone
+with an empty build folder (146 minutes): its final netlist and DEF are byte
+for byte those of run 44, every sign-off check and every project check
+passed, and only the record check failed, because that commit still held run
+38's recorded figures (2,642 excepted endpoints against 2,636); the rows of
+run 44 replace them.
 Release 1.1 is commit edefdd2. One `make signoff` of that commit from a
 fresh clone with an empty build folder (run 16, runs/10) rebuilt the release
 1.0 database, ran the Liberty ECO on it, and gave SIGNOFF PASS in both
@@ -61,17 +61,17 @@ metal change became unneeded: every one in eco/ and flow/ runs in
 
 ## Targets and results
 
-The 1.2 figures are from run 38's database (the stage of b76232a), its two
-sign-off runs with `--record` and the project's checks and reports on it
-(runs/13). The
+The 1.2 figures are from run 44's database (commit 3d1753f), its two
+sign-off runs with `--record` and the project's checks on it (runs/14), except
+where a cell names run 38: those reports were not run again on run 44. The
 1.1 figures are from run 16, the release run of commit edefdd2, and the
 reports made on its database. Where the two Liberty revisions differ, 0.1.4
 comes first. The 1.0 figures are from run 13, the release run of commit
 57bfed5, at revision 0.1.3.
 
-| Target | Limit | Release 1.2 (run 38) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
+| Target | Limit | Release 1.2 (run 44) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; run 39 from a fresh clone 31 passed each, record 25 of 25 | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
+| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; run 45 from a fresh clone: all but record (run 38's rows) | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
 | Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
 | Instances at first synthesis | nearest 32,000 | not applicable (ECO) | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
 | Bench on RTL and both netlists | every run passes | 17 of 17 on the RTL; gatesim 24 of 24 | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
@@ -80,14 +80,14 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Equivalence, final netlist | proved | synthesized (3,559 of 3,559 registers) and RTL (3,756 of 3,762 registers proved) | synthesized and RTL (6 of 13,230 points by 20,000 random cycles) | same | signoff equiv, rtl |
 | Starting utilization | 47% | 51.00% final | 46.29% (runs/02, bae4527); 50.66% final | 50.64% final | runs/02, signoff placement |
 | South pin window | at least 110 um | same (pins frozen) | 284.66 um | same | floorplan check in CI |
-| Setup in every mode, extracted, 5% OCV | 0 ns | +0.006 ns (func, report counter into u_regs.report_count_q[4]); +0.153 ns (tdo, shift; func +0.281 ns) | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
-| Hold in every mode, slow and fast | 0 ns | +0.051 ns (fast, plan macro P0 A_DIN[8]); +0.073 ns (fast, shift, sample macro A_DIN[2]) | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
+| Setup in every mode, extracted, 5% OCV | 0 ns | +0.010 ns (func, report counter into u_regs.report_count_q[4]); +0.151 ns (tdo, shift; func +0.285 ns) | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
+| Hold in every mode, slow and fast | 0 ns | +0.050 ns (fast, plan macro P0 A_DIN[8]); +0.069 ns (fast, shift, sample macro S3 A_DIN[2]) | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
 | Hold from scan_in, tdi and tms, fast | +0.050 ns (1.1) | +0.125 ns (scan_in[2]); +0.141 ns (tdi) | +0.112 ns (scan_in[3]); +0.135 ns (tdi) | +0.014 ns (scan_in[6]) | make port-hold |
 | core_clk port registers from mean arrival | at most 0.5 ns | 0.230 ns | 0.265 ns | 0.265 ns | signoff clocks |
 | Clock-pin slew, typical corner | at most 150 ps | 109.1 ps; 108.0 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.559 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
 | Static IR drop per rail, search | 1.6% at search power | 0.333% (3.60 mV) at 38.82 mW; 0.328% at 38.24 mW | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | run 38: 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
 | DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
 | Idle standard-cell power | at most 15% of full load | 8.91% (2.643 of 29.667 mW, slow corner, extracted, cells at 0.1.4) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
 | Longest chain against shortest | within 1% | 0.00% (441 flops in every chain, 153 lockup latches, at most 11.0 um from their flip-flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
@@ -96,7 +96,7 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
 | Control outputs known after reset | no X | none unknown, RTL and final netlist | none unknown, RTL and final netlist | same | make reset-x |
 | Lockup-latch exception outside shift | proved | 153 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
-| SRAM read-path slack, func, slow | 0 ns | +1.057 ns (M1); +1.077 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
+| SRAM read-path slack, func, slow | 0 ns | run 38: +1.057 ns (M1); +1.077 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
@@ -175,6 +175,15 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 ## Open items
 
 signoff/pending is empty. What is open, and what the runs did not check:
+
+- The test-mode IR reports, the SRAM read paths, the timing reports of every
+  mode (runs/timing), `make handoff` and the layout picture were not run
+  again on run 44; they and the integration notes' figures are run 38's. Run
+  44 differs from run 38 by one multiplexer and five routed nets of the tck
+  domain. `make reset-race` (cases a to e, 150 steps), the project's checks
+  and `make port-hold` at both revisions were run on run 44.
+- The README's Hand-over section, doc/integration.rst and the chain order
+  still describe the views of run 38.
 
 - Run 39 (`make signoff` from a fresh clone) did not run `make reset-race`,
   the hand-over reports (timing, IR, read paths) or `make handoff` again;
