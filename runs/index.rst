@@ -80,16 +80,16 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      mend, signed
 39   release 1.2,   c08fe51   +0.006   0.00     +0.051   0         0     541,183     51.00%  13_tap_reset.rst
      fresh clone
-40   word on core   4330e9f   -0.118   -        +0.052   0         -     -           -       14_tap_word.rst
-     reset, 8 rounds
+40   word reset,    4330e9f   -0.118   -        +0.052   0         -     -           -       14_tap_word.rst
+     8 rounds
 41   carry select   f11c19c   -2.444   -        -        -         -     -           -       14_tap_word.rst
 42   speed mapping, d827dc3   -        -        -        -         -     -           -       14_tap_word.rst
      RSZ-3017
 43   speed mapping, ece7780   -0.292   -        +0.052   0         -     -           -       14_tap_word.rst
      8 rounds
-44   word ECO on    3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00% 14_tap_word.rst
-     run 38, signed
-45   release 1.2,   3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00% 14_tap_word.rst
+44   word ECO,      3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00%  14_tap_word.rst
+     signed off
+45   release 1.2,   3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00%  14_tap_word.rst
      fresh clone
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
