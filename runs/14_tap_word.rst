@@ -174,9 +174,34 @@ centred on the fall of u_tap_cdc.req_q:
    case e window: CAL e clock_ps=2320/2130 reset_ps=1756/1756 window_ps=-126..1024 steps=24 reset_ps to the fall of u_tap_cdc.req_q, because trst_n does not reach u_regs.request_q's data
    case e: all 24 steps passed
 
-The timing, IR and read-path reports, ``make handoff``, the chain order and
-the layout picture were not run again on run 44; the figures of the
-integration notes are run 38's.
+Hand-over of run 44
+-------------------
+
+The hand-over reports were made again on run 44's database, with the SPEF
+of its 0.1.4 sign-off (the 0.1.3 read paths with that of the 0.1.3 run):
+
+- ``make timing-reports`` at 0.1.4 and 0.1.3 (excerpts in
+  runs/timing/1.2-0.1.4 and 1.2-0.1.3): no setup or hold miss in any mode.
+  The worst setup is +0.010 ns at 0.1.4 and +0.285 ns at 0.1.3
+  (u_regs.report_count_q[4], func, slow), and the worst hold +0.050 ns
+  (plan macro P0 A_DIN[8]) and +0.069 ns (sample macro S3 A_DIN[2]) at the
+  fast corner, as the sign-off runs found. One pin stays over the fanout
+  limit, eco12_324/Y, whose eight loads and antenna diode the report counts
+  as nine.
+- ``make read-paths``: worst read-path slack +1.058 ns at 0.1.4 and
+  +1.078 ns at 0.1.3, both on metric bank M1 (run 38: +1.057 and
+  +1.077 ns).
+- ``make ir-reports`` at 0.1.4, with new netlist simulations (runs/ir): the
+  drops on VDD are 0.139% in shift, 0.369% in capture and 0.490% in MBIST,
+  as on run 38.
+- ``make handoff`` wrote both sets of views from an empty folder and read
+  each one back (34,470 instances, 193 ports; 131 drivers without
+  parasitics, each with no load; the functional model's core_clk to
+  rpt_valid is 3.89 ns slow and 1.59 ns fast at 0.1.4).
+- ``make chain-order`` gave the same doc/scan_chains.csv as run 38, since
+  the ECO moved no scan element, and ``make picture`` wrote runs/route.png.
+
+The README and the integration notes now give these figures.
 
 Run 45: make signoff from a fresh clone
 ---------------------------------------

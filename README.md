@@ -11,7 +11,7 @@ eight scan chains.
 
 ![Routed block](runs/route.png)
 
-The routed block of release 1.2 (run 38 before the request word ECO, `make picture` from the flow's final
+The routed block of release 1.2 (run 44, `make picture` from the flow's final
 routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
@@ -48,24 +48,25 @@ sampled in mid-change by the other side of a request crossing, and trst_n
 and the core reset did not reach the TAP or the tck side of its crossing
 while tck was stopped. The patches in eco/ pass the bench (17 of 17 items),
 mutants and coverage on the patched copy, and the counter unit test passes,
-in CI. Gatesim passes 24 of 24 on the netlists of run 38. The reset race
+in CI. Gatesim passes 24 of 24 on the netlists of run 44. The reset race
 check (`make reset-race`, a netlist simulation with extracted cell delays)
 fails on the crossings of the patch before the first mends and passes on
-run 38's database (all 126 steps of its four cases).
+run 44's database (all 150 steps of its five cases).
 Runs 27 (the first patch) and 34 (before the TAP reset mend) were 1.2
-databases with faults; both are replaced by run 38.
-Run 38 comes from the same ECO stage as they did (`make eco-function`,
-flow/eco_function.tcl) with the current patches, so no ECO script, patch or
-metal change became unneeded: every one in eco/ and flow/ runs in
-`make signoff` at the current commit, and there are no metal-only ECOs.
+databases with faults, and so was run 38 (before the request word mend);
+all three are replaced by run 44. Run 44 comes from the same ECO stage as
+they did (`make eco-function`, flow/eco_function.tcl) with the current
+patches, followed by the request word ECO (flow/eco_tap_word.tcl), so no ECO
+script, patch or metal change became unneeded: every one in eco/ and flow/
+runs in `make signoff` at the current commit, and there are no metal-only
+ECOs.
 
 ## Targets and results
 
 The 1.2 figures are from run 44's database (commit 3d1753f), its two
-sign-off runs with `--record` and the project's checks on it (runs/14), except
-where a cell names run 38: those reports were not run again on run 44. The
-1.1 figures are from run 16, the release run of commit edefdd2, and the
-reports made on its database. Where the two Liberty revisions differ, 0.1.4
+sign-off runs with `--record`, the project's checks and the hand-over
+reports on it (runs/14). The 1.1 figures are from run 16, the release run
+of commit edefdd2, and the reports made on its database. Where the two Liberty revisions differ, 0.1.4
 comes first. The 1.0 figures are from run 13, the release run of commit
 57bfed5, at revision 0.1.3.
 
@@ -87,7 +88,7 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Clock-pin slew, typical corner | at most 150 ps | 109.1 ps; 108.0 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.559 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
 | Static IR drop per rail, search | 1.6% at search power | 0.333% (3.60 mV) at 38.82 mW; 0.328% at 38.24 mW | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | run 38: 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
 | DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
 | Idle standard-cell power | at most 15% of full load | 8.91% (2.643 of 29.667 mW, slow corner, extracted, cells at 0.1.4) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
 | Longest chain against shortest | within 1% | 0.00% (441 flops in every chain, 153 lockup latches, at most 11.0 um from their flip-flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
@@ -96,13 +97,13 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 | Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
 | Control outputs known after reset | no X | none unknown, RTL and final netlist | none unknown, RTL and final netlist | same | make reset-x |
 | Lockup-latch exception outside shift | proved | 153 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
-| SRAM read-path slack, func, slow | 0 ns | run 38: +1.057 ns (M1); +1.077 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
+| SRAM read-path slack, func, slow | 0 ns | +1.058 ns (M1); +1.078 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
 `make handoff` writes the views of the current release for the chip top
 from its final database into build/handoff and reads each one back (runs/07).
-It points at release 1.2 (run 38's database, runs/13; both sets written
+It points at release 1.2 (run 44's database, runs/14; both sets written
 and read back there), and
 `make handoff-1.1` and `make handoff-1.0` write the views of those releases
 (each built and read back once, runs/11): GDS,
@@ -176,25 +177,20 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 
 signoff/pending is empty. What is open, and what the runs did not check:
 
-- The test-mode IR reports, the SRAM read paths, the timing reports of every
-  mode (runs/timing), `make handoff` and the layout picture were not run
-  again on run 44; they and the integration notes' figures are run 38's. Run
-  44 differs from run 38 by one multiplexer and five routed nets of the tck
-  domain. `make reset-race` (cases a to e, 150 steps), the project's checks
-  and `make port-hold` at both revisions were run on run 44.
-- The README's Hand-over section, doc/integration.rst and the chain order
-  still describe the views of run 38.
-
-- Run 39 (`make signoff` from a fresh clone) did not run `make reset-race`,
-  the hand-over reports (timing, IR, read paths) or `make handoff` again;
-  those come from run 38's database, whose netlist and DEF run 39 rebuilt
-  byte for byte.
-- The project's timing reports of run 38 (runs/timing/1.2-*) show one pin
+- `make signoff` from a fresh clone (run 45) does not run `make reset-race`,
+  the hand-over reports (timing, IR, read paths) or `make handoff`; those
+  come from run 44's database, whose netlist and DEF run 45 rebuilt byte for
+  byte.
+- The project's timing reports of run 44 (runs/timing/1.2-*) show one pin
   over the fanout limit, eco12_324/Y, with 8 loads and an antenna diode;
   sign-off's electrical check, which does not count diodes, passes it at 8.
-- Release 1.2's setup margin at 0.1.4 is +0.006 ns, on a report counter
+- Release 1.2's setup margin at 0.1.4 is +0.010 ns, on a report counter
   bit whose events come from u_report, about 1,000 um from the register unit.
-  The stage's closing rounds stop as soon as the route meets timing.
+  The stage's closing rounds stop as soon as the route meets timing, and
+  they cannot restructure logic: the three full stages that synthesized the
+  request word mend (runs 40, 41 and 43) missed setup on these counters by
+  0.118 to 2.444 ns, because both ABC scripts chain the counters' carry, so
+  1.2 lays that mend out as an ECO on run 38's routed database.
 - The bench's functional power-up with tck never running passes on the
   patches before and after the TAP reset mend, since the two-state bench
   powers every flip-flop up at 0; the power-up case of the tap_reset run
