@@ -188,8 +188,9 @@ signoff/pending is empty. What is open, and what the runs did not check:
   bit whose events come from u_report, about 1,000 um from the register unit.
   The stage's closing rounds stop as soon as the route meets timing, and
   they cannot restructure logic: the three full stages that synthesized the
-  request word mend (runs 40, 41 and 43) missed setup on these counters by
-  0.118 to 2.444 ns, because both ABC scripts chain the counters' carry, so
+  request word mend missed setup on these counters (runs 40 and 43 by
+  0.118 and 0.292 ns after their closing rounds, run 41 by 2.444 ns at its
+  first route), because both ABC scripts chain the counters' carry, so
   1.2 lays that mend out as an ECO on run 38's routed database.
 - The bench's functional power-up with tck never running passes on the
   patches before and after the TAP reset mend, since the two-state bench
