@@ -1,4 +1,4 @@
-Release 1.2: the TAP's request word under trst_n (runs 40 to 45)
+Release 1.2: the TAP's request word under trst_n (runs 40 to 46)
 ================================================================
 
 The patch of run 38 cleared the TAP's request word (u_tap_cdc.request_q)
@@ -220,3 +220,24 @@ record check failed in both runs, since that commit held run 38's figures:
 The rows of runs/signoff.csv are now run 44's, which run 45 reproduced. The
 three fresh clones started on the commits of runs 40, 41 and 43 were stopped
 when their stages failed in the main checkout.
+
+Run 46: make signoff of the recorded commit
+-------------------------------------------
+
+``make signoff`` of commit dc87d7f, which holds run 44's rows in
+runs/signoff.csv, from a fresh clone with an empty build folder and an empty
+HOME took 138 minutes at 8 threads. Its functional database, final netlist
+and DEF are byte for byte those of run 44, and every part passed, the record
+check included:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS bhd-r12: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS bhd-r12-lib013: 31 passed; not applicable: rebuilt, levels, faults
+   PORT-HOLD PASS (worst +0.141 ns at tdi in func fast, minimum +0.050 ns, revision 0.1.3 at fast)
+   PORT-HOLD PASS (worst +0.125 ns at scan_in[2] in func fast, minimum +0.050 ns, revision 0.1.4 at fast)
+
+The project's checks (scan-chains, scan-shift, bist-netlist, reset-x,
+idle-power, hold-area, clock-report, lockup-proof) passed in it as well.

@@ -91,6 +91,8 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      signed off
 45   release 1.2,   3d1753f   +0.010   0.00     +0.050   0         0     541,201     51.00%  14_tap_word.rst
      fresh clone
+46   release 1.2,   dc87d7f   +0.010   0.00     +0.050   0         0     541,201     51.00%  14_tap_word.rst
+     fresh clone
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -156,4 +158,6 @@ the 1.2 stage with the mended request word in its synthesis, at 8 threads,
 with the stage's own slack at 0.1.4 (run 41 after its first route, when it
 was stopped). Run 44 is run 38's stage followed by the request word's ECO
 on its routed database, release 1.2, with the slack of its sign-off at
-0.1.4; run 45 is one ``make signoff`` of it from an empty build folder.
+0.1.4; runs 45 and 46 are each one ``make signoff`` of it from an empty
+build folder, at the commits that first built it and that first held its
+recorded figures.

@@ -25,12 +25,13 @@ whose three flip-flops move their RESET_B pins onto it. Both sign-off runs
 with `--record` gave SIGNOFF PASS: bhd-r12 (the kit's Liberty 0.1.4) with
 setup +0.010 ns on a report counter bit and hold +0.050 ns, and
 bhd-r12-lib013 (the platform's 0.1.3) with +0.151 ns (tdo, shift) and
-+0.069 ns. Run 45 is one `make signoff` of commit 3d1753f from a fresh clone
-with an empty build folder (146 minutes): its final netlist and DEF are byte
-for byte those of run 44, every sign-off check and every project check
-passed, and only the record check failed, because that commit still held run
-38's recorded figures (2,642 excepted endpoints against 2,636); the rows of
-run 44 replace them.
++0.069 ns. Run 46 is one `make signoff` of commit dc87d7f, which holds run
+44's recorded figures, from a fresh clone with an empty build folder (138
+minutes): its final netlist and DEF are byte for byte those of run 44, and
+both sign-off runs (record check included, 25 of 25), every project check
+and `make port-hold` at both revisions passed. Run 45, the same of commit
+3d1753f, rebuilt the same netlist and DEF and failed only its record check,
+since that commit still held run 38's figures.
 Release 1.1 is commit edefdd2. One `make signoff` of that commit from a
 fresh clone with an empty build folder (run 16, runs/10) rebuilt the release
 1.0 database, ran the Liberty ECO on it, and gave SIGNOFF PASS in both
@@ -72,7 +73,7 @@ comes first. The 1.0 figures are from run 13, the release run of commit
 
 | Target | Limit | Release 1.2 (run 44) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; run 45 from a fresh clone: all but record (run 38's rows) | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
+| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; run 46 from a fresh clone: PASS in both (31 passed, record 25 of 25 each) | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
 | Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
 | Instances at first synthesis | nearest 32,000 | not applicable (ECO) | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
 | Bench on RTL and both netlists | every run passes | 17 of 17 on the RTL; gatesim 24 of 24 | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
@@ -141,7 +142,7 @@ constraints, illegal macros, unconnected supplies); `signoff run --early` on
 the placed database; the floorplan check; the TAP table bench on the 1.2
 copy, whose interface the document describes; and `make lockup-proof` on its
 small bad cases, each of which must fail. On a clean clone with an empty
-HOME it took 930 s at commit c08fe51, at the lowest priority beside
+HOME it took 926 s at commit fa3a21c, at the lowest priority beside
 other runs.
 
 `make signoff` builds release 1.2 from a clean checkout: synthesis,
@@ -177,9 +178,9 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 
 signoff/pending is empty. What is open, and what the runs did not check:
 
-- `make signoff` from a fresh clone (run 45) does not run `make reset-race`,
+- `make signoff` from a fresh clone (run 46) does not run `make reset-race`,
   the hand-over reports (timing, IR, read paths) or `make handoff`; those
-  come from run 44's database, whose netlist and DEF run 45 rebuilt byte for
+  come from run 44's database, whose netlist and DEF run 46 rebuilt byte for
   byte.
 - The project's timing reports of run 44 (runs/timing/1.2-*) show one pin
   over the fanout limit, eco12_324/Y, with 8 loads and an antenna diode;
