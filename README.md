@@ -42,12 +42,13 @@ those releases as released.
 
 Release 1.2 adds the REPORTS and DETECTS counters and the new ID and IDCODE
 version as a functional ECO on the 1.1 database (runs/11). Its RTL patch
-also mends the faults of the first 1.2 patch (runs/12 and runs/13): two
+also mends the faults of the first 1.2 patch (runs/12 to runs/14): two
 events of one counter in consecutive cycles were lost, search_busy fell
 between the last pass and the peak scan, a reset of one domain could be
 sampled in mid-change by the other side of a request crossing, and trst_n
 and the core reset did not reach the TAP or the tck side of its crossing
-while tck was stopped. The patches in eco/ pass the bench (17 of 17 items),
+while tck was stopped, and trst_n could clear the TAP's request word while
+the core could still take it. The patches in eco/ pass the bench (17 of 17 items),
 mutants and coverage on the patched copy, and the counter unit test passes,
 in CI. Gatesim passes 24 of 24 on the netlists of run 44. The reset race
 check (`make reset-race`, a netlist simulation with extracted cell delays)
