@@ -71,7 +71,9 @@ The last column names the test or run that covers the fix. A bench run is named 
        ignored and flagged. A start drops s_axis_tready, aborts the search and
        scan, and blocks the plan window. Functional MEN is low for two cycles
        on each side of a BIST_EN change. MBIST clears plan_valid.
-     - test=mbist (start from APB in mid-search; TAP and APB together)
+     - test=mbist (start from APB in mid-search; TAP and APB together in
+       the peak scan; in the 1.2 bench, search_busy 0 while MBIST runs
+       after either start)
    * - DR-6
      - A plan write is in its access phase when core_rst_n falls. The core
        side of the handshake resets, apb_pready stays low for the whole reset,
