@@ -84,7 +84,8 @@ own-final:
 	  "scan-shift NETLIST=$(OWN_RESULTS)/6_final.v SCAN_CHAINS=$(OWN_CHAINS)" \
 	  "bist-netlist NETLIST=$(OWN_RESULTS)/6_final.v" "reset-x NETLIST=$(OWN_RESULTS)/6_final.v RESET_X_DESIGN=$(OWN_DESIGN)" \
 	  "idle-power NETLIST=$(OWN_RESULTS)/6_final.v SPEF=$(OWN_SPEF) IDLE_POWER_BENCH=$(OWN_BENCH)" "hold-area DB=$(OWN_RESULTS)/6_final.odb" \
-	  "clock-report DB=$(OWN_RESULTS)/6_final.odb" "lockup-proof NETLIST=$(OWN_RESULTS)/6_final.v"; do \
+	  "clock-report DB=$(OWN_RESULTS)/6_final.odb" "lockup-proof NETLIST=$(OWN_RESULTS)/6_final.v" \
+	  "antenna-strict GDS=$(OWN_RESULTS)/6_final.gds"; do \
 	  echo "own check: $$target"; \
 	  $(MAKE) --no-print-directory $$target CHECKS_WORK=$(OWN_WORK) || status=1; \
 	done; \

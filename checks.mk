@@ -19,7 +19,7 @@ NETLIST ?= $(CHECKS_DB)/1_2_yosys.v
 DB      ?= $(CHECKS_DB)/6_final.odb
 SPEF    ?=
 
-.PHONY: bist-netlist reset-x idle-power hold-area clock-report own-checks
+.PHONY: bist-netlist reset-x idle-power hold-area clock-report antenna-strict own-checks
 
 # MBIST on a netlist: from APB, with a stuck bit in metric bank 2, and from the TAP.
 # BIST_INJECT names a fault file that is also active in the runs that must pass.
@@ -51,6 +51,14 @@ hold-area:
 clock-report:
 	$(CHECKS_PYTHON) scripts/clock_report.py --db $(DB) --work $(CHECKS_WORK)/clock_report \
 	  $(if $(SPEF),--spef $(SPEF))
+
+# Antenna ratios of a GDS with the kit's antenna deck, a diode or driver
+# counted only on the layers whose metal joins it (scripts/antenna_strict.py)
+GDS ?= $(CHECKS_DB)/6_final.gds
+ANTENNA_THREADS ?= 8
+antenna-strict:
+	$(CHECKS_PYTHON) scripts/antenna_strict.py --gds $(GDS) --def $(basename $(GDS)).def \
+	  --work $(CHECKS_WORK)/antenna_strict --threads $(ANTENNA_THREADS)
 
 own-checks: bist-netlist reset-x idle-power hold-area clock-report
 
