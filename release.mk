@@ -95,7 +95,8 @@ eco-timing-after:
 	$(call ECO_TIMING,after,$(BHD_R12))
 
 # Release 1.2: the logic ECO on the release 1.1 database, then the request
-# word's reset on its routed database, finished as the flow variant r12
+# word's reset and the macro diodes on its routed database, finished as the
+# flow variant r12
 eco-function: eco-liberty eco-diff eco-timing-before eco-copy
 	$(MAKE) --no-print-directory $(BHD_R12)/6_final.gds
 	$(MAKE) --no-print-directory eco-timing-after
@@ -108,9 +109,21 @@ $(BHD_R12)/5_route_function.odb: $(BHD_R11)/6_final.gds $(BHD_ORFS)/inputs/eco_f
 	  BHD_RELEASE_DB=$(BHD_R11)/6_final.odb BHD_ECO_DB=$(BHD_R12)/5_route_function.odb BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR) \
 	  BHD_ECO_EDITS=$(CURDIR)/$(R12_ECO)/edit.tcl BHD_CHAIN_ORDER=$(BHD_R12)/scan_chains.txt
 
-$(BHD_R12)/6_final.gds: $(BHD_R12)/5_route_function.odb $(BHD_ORFS)/inputs/eco_tap_word.stamp
+$(BHD_R12)/5_route_tap_word.odb: $(BHD_R12)/5_route_function.odb $(BHD_ORFS)/inputs/eco_tap_word.stamp
 	$(ORFS) FLOW_VARIANT=r12 run RUN_SCRIPT=$(BHD_ORFS)/inputs/flow/eco_tap_word.tcl RUN_LOG_NAME_STEM=eco_tap_word \
-	  BHD_FUNCTION_DB=$(BHD_R12)/5_route_function.odb BHD_ECO_DB=$(BHD_R12)/5_route.odb \
+	  BHD_FUNCTION_DB=$(BHD_R12)/5_route_function.odb BHD_ECO_DB=$(BHD_R12)/5_route_tap_word.odb \
+	  BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR)
+
+# Diodes beside every macro input and every cell input on a macro's nets,
+# then the drivers that they leave over a slew or capacitance limit
+$(BHD_R12)/5_route_diodes.odb: $(BHD_R12)/5_route_tap_word.odb $(BHD_ORFS)/inputs/eco_antenna.stamp
+	$(ORFS) FLOW_VARIANT=r12 run RUN_SCRIPT=$(BHD_ORFS)/inputs/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
+	  BHD_TAP_WORD_DB=$(BHD_R12)/5_route_tap_word.odb BHD_ECO_DB=$(BHD_R12)/5_route_diodes.odb \
+	  BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR)
+
+$(BHD_R12)/6_final.gds: $(BHD_R12)/5_route_diodes.odb $(BHD_ORFS)/inputs/eco_antenna_close.stamp
+	$(ORFS) FLOW_VARIANT=r12 run RUN_SCRIPT=$(BHD_ORFS)/inputs/flow/eco_antenna_close.tcl RUN_LOG_NAME_STEM=eco_antenna_close \
+	  BHD_DIODES_DB=$(BHD_R12)/5_route_diodes.odb BHD_ECO_DB=$(BHD_R12)/5_route.odb \
 	  BHD_KIT_LIB_DIR=$(BHD_KIT_LIB_DIR)
 	cp $(BHD_R11)/6_final.sdc $(BHD_R12)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=r12 do-finish

@@ -30,6 +30,10 @@ STAGES = {
                           "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "eco_tap_word": ([], ["flow/eco_tap_word.tcl", "constraints/bhd_flow.sdc",
                           "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
+    "eco_antenna": ([], ["flow/eco_antenna.tcl", "constraints/bhd_flow.sdc",
+                         "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
+    "eco_antenna_close": ([], ["flow/eco_antenna_close.tcl", "constraints/bhd_flow.sdc",
+                               "constraints/bhd_clocks.sdc", "constraints/bhd_ports.sdc"]),
     "checks": ([], ["constraints/*.sdc", "flow/check_stage.tcl"]),
 }
 

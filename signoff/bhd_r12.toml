@@ -3,7 +3,9 @@
 # flow/eco_function.tcl (report counters, ID and IDCODE, counting of events
 # in consecutive cycles, search_busy through the metric drain, and the resets
 # of the request crossings), with the reset of the TAP's request word moved
-# by flow/eco_tap_word.tcl on its routed database, judged here against
+# by flow/eco_tap_word.tcl on its routed database and a diode beside every
+# macro input and every cell input on a macro's nets (flow/eco_antenna.tcl
+# and flow/eco_antenna_close.tcl), judged here against
 # the kit's standard-cell Liberty, revision 0.1.4. signoff/bhd_r12_lib013.toml
 # judges the same database with the platform's revision 0.1.3. The design,
 # RTL and bench are the patched copy that make eco-copy writes.
@@ -50,11 +52,14 @@ reason = "release 1.2 adds 51 registers on leaves of their own (clkbuf_eco12_*) 
 
 # From the plan of the change: 1,269 cells from the edit list and two cells
 # for each of the 10 lockup latches, with room for repair (run 38's repair
-# and closing rounds added 216); the 760 cells of the old cones behind the
-# moved endpoints; no other cell moves
+# and closing rounds added 216); one diode beside each of the 2,180 macro
+# inputs and each of the 489 cell inputs on the macros' nets, with room for
+# the antenna repair's own diodes and the closing stage's buffers; the 760
+# cells of the old cones behind the moved endpoints; no other cell moves than
+# the drivers that the diode stage's closing stage upsizes (4 in run 47)
 [[goal]]
 figure = "cells_added"
-max = 1700
+max = 4500
 
 [[goal]]
 figure = "cells_removed"
@@ -62,7 +67,7 @@ max = 1000
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
