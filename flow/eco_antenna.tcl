@@ -3,14 +3,15 @@
 # The antenna rule of the kit counts, for each gate, the metal that joins it
 # up to each layer, over its gate area, and a driver or diode protects it
 # only from the layer that joins them. A macro input also carries the
-# macro's own wire (the LEF's ANTENNAPARTIALMETALAREA, up to about 41% of
-# the limit of 200) and the macro's gate, which the flow's antenna check
-# does not count. So every net that reaches a macro pin gets a diode
+# macro's own wire (the LEF's ANTENNAPARTIALMETALAREA: 12.4 um2 of Metal2 on
+# a gate of 0.20 um2, a ratio of 62 against the limit of 200, at A_ADDR[7]
+# of the 512-word single-port macro), which the flow's antenna check does
+# not count. So every net that reaches a macro pin gets a diode
 # (sg13g2_antennanp) beside each macro input on it and beside each
 # standard-cell input on it, whatever its route is now, since any new route
 # moves a margin from one net to another. The routed database of the request
 # word stage gets the diodes on the nearest free sites; the nets that they
-# join are routed again, and nothing else is placed or routed again.
+# join are routed again, and no other cell moves.
 
 # Read both standard-cell revisions, each at the slow and the fast corner
 set kit_lib $::env(BHD_KIT_LIB_DIR)
