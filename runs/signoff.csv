@@ -77,20 +77,20 @@ bhd-r12,bench_load_start_ns,215344
 bhd-r12,bench_report_latency_cycles,16911
 bhd-r12,bench_search_end_ns,803185
 bhd-r12,bench_search_start_ns,660497
-bhd-r12,cell_area_um2,541201
+bhd-r12,cell_area_um2,555811
 bhd-r12,core_area_um2,3.06229e+06
 bhd-r12,die_area_um2,3.49869e+06
 bhd-r12,excepted_endpoints,2642
 bhd-r12,exceptions,36
-bhd-r12,hold_slack_ns,0.049721
+bhd-r12,hold_slack_ns,0.024289
 bhd-r12,max_delays_ns,128.7
 bhd-r12,period_ns,8.7
-bhd-r12,power_mw,38.8222
+bhd-r12,power_mw,38.9095
 bhd-r12,report_latency_margin_cycles,73
-bhd-r12,setup_slack_ns,0.009974
+bhd-r12,setup_slack_ns,0.010954
 bhd-r12,synth_cells,35729
 bhd-r12,timed_endpoints,51654
-bhd-r12,wire_length_um,2.13828e+06
+bhd-r12,wire_length_um,2.16264e+06
 bhd-r12-lib013,bench_cycles,172288
 bhd-r12-lib013,bench_engines,1
 bhd-r12-lib013,bench_idle_end_ns,1.49598e+06
@@ -100,17 +100,17 @@ bhd-r12-lib013,bench_load_start_ns,215344
 bhd-r12-lib013,bench_report_latency_cycles,16911
 bhd-r12-lib013,bench_search_end_ns,803185
 bhd-r12-lib013,bench_search_start_ns,660497
-bhd-r12-lib013,cell_area_um2,541201
+bhd-r12-lib013,cell_area_um2,555811
 bhd-r12-lib013,core_area_um2,3.06229e+06
 bhd-r12-lib013,die_area_um2,3.49869e+06
 bhd-r12-lib013,excepted_endpoints,2642
 bhd-r12-lib013,exceptions,36
-bhd-r12-lib013,hold_slack_ns,0.069487
+bhd-r12-lib013,hold_slack_ns,0.05209
 bhd-r12-lib013,max_delays_ns,128.7
 bhd-r12-lib013,period_ns,8.7
-bhd-r12-lib013,power_mw,38.2438
+bhd-r12-lib013,power_mw,38.3216
 bhd-r12-lib013,report_latency_margin_cycles,73
-bhd-r12-lib013,setup_slack_ns,0.15147
+bhd-r12-lib013,setup_slack_ns,0.152633
 bhd-r12-lib013,synth_cells,35729
 bhd-r12-lib013,timed_endpoints,51654
-bhd-r12-lib013,wire_length_um,2.13828e+06
+bhd-r12-lib013,wire_length_um,2.16264e+06

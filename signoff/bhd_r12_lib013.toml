@@ -31,14 +31,13 @@ reason = "release 1.2 adds 51 registers on leaves of their own (clkbuf_eco12_*) 
 
 # From the plan of the change: 1,269 cells from the edit list and two cells
 # for each of the 10 lockup latches, with room for repair (run 38's repair
-# and closing rounds added 216); one diode beside each of the 2,180 macro
-# inputs and each of the 489 cell inputs on the macros' nets, with room for
-# the antenna repair's own diodes and the closing stage's buffers; the 760
-# cells of the old cones behind the moved endpoints; no other cell moves than
-# the drivers that the diode stage's closing stage upsizes (4 in run 47)
+# and closing rounds added 216); the 760 cells of the old cones behind the
+# moved endpoints; no other cell moves than the five drivers that the diode
+# stage's closing stage upsizes or buffers. The antenna diodes are not
+# counted as added cells.
 [[goal]]
 figure = "cells_added"
-max = 4500
+max = 1700
 
 [[goal]]
 figure = "cells_removed"
@@ -46,7 +45,7 @@ max = 1000
 
 [[goal]]
 figure = "cells_moved"
-max = 10
+max = 5
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
