@@ -93,6 +93,8 @@ Run  Stage reached  Commit    WNS (ns) TNS (ns) Hold     Overflow  DRC   Area (u
      fresh clone
 46   release 1.2,   dc87d7f   +0.010   0.00     +0.050   0         0     541,201     51.00%  14_tap_word.rst
      fresh clone
+47   macro diodes,  175b5b9   +0.011   0.00     +0.024   0         0     555,811     51.47%  15_macro_diodes.rst
+     signed off
 ==== ============== ========= ======== ======== ======== ========= ===== =========== ======= ===============================
 
 Run 05 slack is from separate func timing runs with extracted parasitics,
@@ -160,4 +162,6 @@ was stopped). Run 44 is run 38's stage followed by the request word's ECO
 on its routed database, release 1.2, with the slack of its sign-off at
 0.1.4; runs 45 and 46 are each one ``make signoff`` of it from an empty
 build folder, at the commits that first built it and that first held its
-recorded figures.
+recorded figures. Run 47 is run 44 followed by the two macro diode stages,
+built from an empty build folder at 8 threads, with the slack of its
+sign-off at 0.1.4.

@@ -11,27 +11,37 @@ eight scan chains.
 
 ![Routed block](runs/route.png)
 
-The routed block of release 1.2 (run 44, `make picture` from the flow's final
+The routed block of release 1.2 (run 47, `make picture` from the flow's final
 routing image): sample buffer macros north-west and south-west, plan copies on
 the west edge, metric banks M0 north and M2 south, M1 and M3 in the east
 column, logic between them. runs/place.png shows an earlier placement alone.
 
-**Status: release 1.2, with the TAP's request word mended, is built (run 44)
-and signed off at both standard-cell Liberty revisions; the project's checks
-and the reset race check pass on it.** Run 44 (runs/14) is the 1.2 stage of
-run 38 followed by a small ECO on its routed database (flow/eco_tap_word.tcl):
-one multiplexer forms the tck side's core reset for the TAP's request word,
-whose three flip-flops move their RESET_B pins onto it. Both sign-off runs
-with `--record` gave SIGNOFF PASS: bhd-r12 (the kit's Liberty 0.1.4) with
-setup +0.010 ns on a report counter bit and hold +0.050 ns, and
-bhd-r12-lib013 (the platform's 0.1.3) with +0.151 ns (tdo, shift) and
-+0.069 ns. Run 46 is one `make signoff` of commit dc87d7f, which holds run
-44's recorded figures, from a fresh clone with an empty build folder (138
-minutes): its final netlist and DEF are byte for byte those of run 44, and
-both sign-off runs (record check included, 25 of 25), every project check
-and `make port-hold` at both revisions passed. Run 45, the same of commit
-3d1753f, rebuilt the same netlist and DEF and failed only its record check,
-since that commit still held run 38's figures.
+**Status: release 1.2, with the TAP's request word mended and a diode beside
+every macro input, is built (run 47) and signed off at both standard-cell
+Liberty revisions. The kit's antenna rule, read on its GDS with a diode or
+driver counted only on the layers whose metal joins it
+(`make antenna-strict`), still marks two nets, at ratios of 200.2 and 200.6
+against 200, so `make signoff` fails on that check (see Open items).**
+Run 47 (runs/15) is run 44's layout followed by two ECO stages on its routed
+database. flow/eco_antenna.tcl puts an antenna diode beside each of the
+2,180 macro inputs and each of the 489 cell inputs on the nets that reach a
+macro pin, routes those nets again, and repairs the nets within 10% of the
+antenna limit by the flow's own count; flow/eco_antenna_close.tcl mends the
+29 slew misses that the new loads made at macro pins. On the GDS of releases
+1.0 and 1.1 the strict antenna check marks seven nets (ratios 200.6 to
+245.0), six of them at macro inputs. Both sign-off runs of run 47 with
+`--record` gave SIGNOFF PASS: bhd-r12 (the kit's Liberty 0.1.4) with setup
++0.011 ns on a report counter bit and hold +0.024 ns on a plan macro data
+pin, and bhd-r12-lib013 (the platform's 0.1.3) with +0.153 ns (tdo, shift)
+and +0.052 ns. Run 47 has not been
+rebuilt from a fresh clone.
+Run 44 (runs/14), the layout before the diodes, is the 1.2 stage of run 38
+followed by a small ECO on its routed database (flow/eco_tap_word.tcl): one
+multiplexer forms the tck side's core reset for the TAP's request word,
+whose three flip-flops move their RESET_B pins onto it. Run 46 was one
+`make signoff` of commit dc87d7f from a fresh clone with an empty build
+folder (138 minutes), which rebuilt run 44's netlist and DEF byte for byte
+and passed every part.
 Release 1.1 is commit edefdd2. One `make signoff` of that commit from a
 fresh clone with an empty build folder (run 16, runs/10) rebuilt the release
 1.0 database, ran the Liberty ECO on it, and gave SIGNOFF PASS in both
@@ -48,64 +58,68 @@ between the last pass and the peak scan, a reset of one domain could be
 sampled in mid-change by the other side of a request crossing, and trst_n
 and the core reset did not reach the TAP or the tck side of its crossing
 while tck was stopped, and trst_n could clear the TAP's request word while
-the core could still take it. The patches in eco/ pass the bench (17 of 17 items),
-mutants and coverage on the patched copy, and the counter unit test passes,
-in CI. Gatesim passes 24 of 24 on the netlists of run 44. The reset race
-check (`make reset-race`, a netlist simulation with extracted cell delays)
-fails on the crossings of the patch before the first mends and passes on
-run 44's database (all 150 steps of its five cases).
+the core could still take it. The patched bench also checks that
+search_busy is 0 while MBIST runs after a start in mid-search or in the peak
+scan, which a start aborts (runs/15). The patches in eco/ pass the bench (17
+of 17 items), mutants and coverage on the patched copy, and the counter unit
+test passes, in CI. Gatesim passes 24 of 24 on the netlists of run 47. The
+reset race check (`make reset-race`, a netlist simulation with extracted cell
+delays) fails on the crossings of the patch before the first mends and
+passed on run 44's database (all 150 steps of its five cases); it was not
+run again on run 47.
 Runs 27 (the first patch) and 34 (before the TAP reset mend) were 1.2
-databases with faults, and so was run 38 (before the request word mend);
-all three are replaced by run 44. Run 44 comes from the same ECO stage as
-they did (`make eco-function`, flow/eco_function.tcl) with the current
-patches, followed by the request word ECO (flow/eco_tap_word.tcl), so no ECO
-script, patch or metal change became unneeded: every one in eco/ and flow/
-runs in `make signoff` at the current commit, and there are no metal-only
-ECOs.
+databases with faults, and so were run 38 (before the request word mend)
+and run 44 (before the macro diodes); all four are replaced by run 47. Run
+47 comes from the same ECO stage as they did (`make eco-function`,
+flow/eco_function.tcl) with the current patches, followed by the request
+word ECO (flow/eco_tap_word.tcl) and the two diode stages, so no ECO script,
+patch or metal change became unneeded: every one in eco/ and flow/ runs in
+`make signoff` at the current commit, and there are no metal-only ECOs.
 
 ## Targets and results
 
-The 1.2 figures are from run 44's database (commit 3d1753f), its two
-sign-off runs with `--record`, the project's checks and the hand-over
-reports on it (runs/14). The 1.1 figures are from run 16, the release run
-of commit edefdd2, and the reports made on its database. Where the two Liberty revisions differ, 0.1.4
-comes first. The 1.0 figures are from run 13, the release run of commit
-57bfed5, at revision 0.1.3.
+The 1.2 figures are from run 47's database (the stages of commit 175b5b9),
+its two sign-off runs with `--record`, the project's checks and the
+hand-over reports on it (runs/15). The 1.1 figures are from run 16, the
+release run of commit edefdd2, and the reports made on its database. Where
+the two Liberty revisions differ, 0.1.4 comes first. The 1.0 figures are
+from run 13, the release run of commit 57bfed5, at revision 0.1.3.
 
-| Target | Limit | Release 1.2 (run 44) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
+| Target | Limit | Release 1.2 (run 47) | Release 1.1 (run 16) | Release 1.0 (run 13) | Source |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; run 46 from a fresh clone: PASS in both (31 passed, record 25 of 25 each) | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
+| Sign-off command | SIGNOFF PASS | PASS at 0.1.4 (30 passed) and at 0.1.3 (30 passed), `--record`; not yet run from a fresh clone | PASS at 0.1.4 (31 passed) and at 0.1.3 (30 passed), record 25 of 25 each | PASS (30 passed), record 25 of 25 | signoff |
 | Report latency (ENGINES = 1) | 16,984 cycles | 16,911 cycles (73 to spare) | 16,911 cycles (73 to spare) | 16,911 cycles | signoff bench |
 | Instances at first synthesis | nearest 32,000 | not applicable (ECO) | 26,939 without buffers (ENGINES = 1, runs/01, 2d01328) | same | runs/01 |
 | Bench on RTL and both netlists | every run passes | 17 of 17 on the RTL; gatesim 24 of 24 | 16 of 16 items; gatesim 22 of 22 | same | signoff bench, gatesim |
 | Mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | 90% (27 of 30), 95% (19 of 20) | same | signoff mutants |
 | Coverage, lines and branches | 90% | 99.41%, 96.39% | 99.30%, 95.38% | same | signoff coverage |
 | Equivalence, final netlist | proved | synthesized (3,559 of 3,559 registers) and RTL (3,756 of 3,762 registers proved) | synthesized and RTL (6 of 13,230 points by 20,000 random cycles) | same | signoff equiv, rtl |
-| Starting utilization | 47% | 51.00% final | 46.29% (runs/02, bae4527); 50.66% final | 50.64% final | runs/02, signoff placement |
+| Starting utilization | 47% | 51.47% final | 46.29% (runs/02, bae4527); 50.66% final | 50.64% final | runs/02, signoff placement |
 | South pin window | at least 110 um | same (pins frozen) | 284.66 um | same | floorplan check in CI |
-| Setup in every mode, extracted, 5% OCV | 0 ns | +0.010 ns (func, report counter into u_regs.report_count_q[4]); +0.151 ns (tdo, shift; func +0.285 ns) | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
-| Hold in every mode, slow and fast | 0 ns | +0.050 ns (fast, plan macro P0 A_DIN[8]); +0.069 ns (fast, shift, sample macro S3 A_DIN[2]) | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
-| Hold from scan_in, tdi and tms, fast | +0.050 ns (1.1) | +0.125 ns (scan_in[2]); +0.141 ns (tdi) | +0.112 ns (scan_in[3]); +0.135 ns (tdi) | +0.014 ns (scan_in[6]) | make port-hold |
-| core_clk port registers from mean arrival | at most 0.5 ns | 0.230 ns | 0.265 ns | 0.265 ns | signoff clocks |
-| Clock-pin slew, typical corner | at most 150 ps | 109.1 ps; 108.0 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss; worst SRAM pin slew 0.559 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
-| Static IR drop per rail, search | 1.6% at search power | 0.333% (3.60 mV) at 38.82 mW; 0.328% at 38.24 mW | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| Setup in every mode, extracted, 5% OCV | 0 ns | +0.011 ns (func, report counter into u_regs.report_count_q[4]); +0.153 ns (tdo, shift; func +0.285 ns) | +0.061 ns (func, FHT magnitude); +0.162 ns (tdo, shift) | +0.115 ns (tdo, shift) | signoff slack |
+| Hold in every mode, slow and fast | 0 ns | +0.024 ns (fast, plan macro P0 A_DIN[3]); +0.052 ns (fast, the same pin) | +0.026 ns; +0.052 ns (fast, plan macro P0 A_DIN[26]) | +0.014 ns (fast, scan_in[6]) | signoff slack |
+| Hold from scan_in, tdi and tms, fast | +0.050 ns (1.1) | +0.127 ns (tdi; scan_in[2] +0.128 ns); +0.141 ns (tdi) | +0.112 ns (scan_in[3]); +0.135 ns (tdi) | +0.014 ns (scan_in[6]) | make port-hold |
+| core_clk port registers from mean arrival | at most 0.5 ns | 0.235 ns | 0.265 ns | 0.265 ns | signoff clocks |
+| Clock-pin slew, typical corner | at most 150 ps | 107.1 ps; 106.0 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss (antenna diodes are not fanout); worst SRAM pin slew 0.586 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
+| Static IR drop per rail, search | 1.6% at search power | 0.334% (3.60 mV) at 38.91 mW; 0.329% at 38.32 mW | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | run 44: 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
 | DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
-| Idle standard-cell power | at most 15% of full load | 8.91% (2.643 of 29.667 mW, slow corner, extracted, cells at 0.1.4) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
+| Antenna ratio on the GDS, a diode or driver counted only on the layers that join it, macros included | Ant.b 200, no marker | **miss**: 2 nets, 200.2 (Metal3, a gate of sample macro S2 at 94.79, 237.05 um, by the input pins at its corner next to plan macro P1) and 200.6 (Metal3, place9754/A, standard cells only) | 7 nets, 200.6 to 245.0 (six macro inputs) | 7 nets, 200.6 to 245.0 | make antenna-strict |
+| Idle standard-cell power | at most 15% of full load | 8.90% (2.644 of 29.709 mW, slow corner, extracted, cells at 0.1.4) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
 | Longest chain against shortest | within 1% | 0.00% (441 flops in every chain, 153 lockup latches, at most 11.0 um from their flip-flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | 0.23% (434 and 435 flops, 143 lockup latches, all 3,477 flops) | make scan-chains |
 | Scan shift, every chain, final netlist | pass | passes, 8 chains, 8,000 bits | passes, 8 chains, 8,000 bits | same | make scan-shift |
-| Hold buffers | under 8% of cell area | 2.57% (873 cells) | 2.61% (868 cells, of which 27 from the Liberty ECO; the check of edefdd2 missed those 27 and gave 2.53%) | 2.53% (841 cells) | make hold-area |
+| Hold buffers | under 8% of cell area | 2.50% (873 cells) | 2.61% (868 cells, of which 27 from the Liberty ECO; the check of edefdd2 missed those 27 and gave 2.53%) | 2.53% (841 cells) | make hold-area |
 | Netlist MBIST, all ten macros | pass, one injected fault found | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | passes from APB and TAP (000003ff), finds the fault in M2 (000103ff) | same | make bist-netlist |
 | Control outputs known after reset | no X | none unknown, RTL and final netlist | none unknown, RTL and final netlist | same | make reset-x |
 | Lockup-latch exception outside shift | proved | 153 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | 143 latches reach only SCD pins, SCE held at 0 in four modes | make lockup-proof |
-| SRAM read-path slack, func, slow | 0 ns | +1.058 ns (M1); +1.078 ns (M1) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
+| SRAM read-path slack, func, slow | 0 ns | +1.042 ns (M3); +1.066 ns (M3) | +1.052 ns (M3); +1.072 ns | +1.070 ns (M3) or more | make read-paths |
 
 ## Hand-over
 
 `make handoff` writes the views of the current release for the chip top
 from its final database into build/handoff and reads each one back (runs/07).
-It points at release 1.2 (run 44's database, runs/14; both sets written
+It points at release 1.2 (run 47's database, runs/15; both sets written
 and read back there), and
 `make handoff-1.1` and `make handoff-1.0` write the views of those releases
 (each built and read back once, runs/11): GDS,
@@ -150,14 +164,17 @@ other runs.
 floorplan, scan, placement, clock tree, routing and the 1.0 ECO stage
 (`make eco`) give the release 1.0 database, the Liberty ECO
 (`make eco-liberty`) gives 1.1, and the functional ECO (`make eco-function`)
-gives 1.2 and its GDS. The two sign-off runs of 1.2 then go side by side
+with the request word's ECO and the two macro diode stages gives 1.2 and
+its GDS. The two sign-off runs of 1.2 then go side by side
 (signoff/bhd_r12.toml at the kit's Liberty 0.1.4 and
 signoff/bhd_r12_lib013.toml at the platform's 0.1.3), each comparing its
 figures with its own rows of runs/signoff.csv, and the project's own checks
 run on the final netlist and database (scan chains, scan shift, netlist
 MBIST, four-state reset, idle power, hold-buffer area, clock report, lockup
-proof), followed by `make port-hold` at both revisions. The target fails if
-any part fails. `make signoff-1.1` and `make signoff-1.0` sign off those
+proof, and the antenna ratios of the GDS by the kit's deck with diodes
+counted by layer), followed by `make port-hold` at both revisions. The
+target fails if any part fails; at this commit it fails on the antenna
+check (Open items). `make signoff-1.1` and `make signoff-1.0` sign off those
 releases exactly as released, with their own checks. `make record`,
 `make record-1.1` and `make record-1.0` run the sign-off with `--record`
 instead, and are used only when a change is meant to move the recorded
@@ -173,20 +190,36 @@ Other targets: `make bench`, `make coverage`, `make synth`, `make place`,
 `make port-hold`, `make pin-order`, `make chain-order`, `make tap-table`,
 `make scan-chains`, `make scan-shift`, `make bist-netlist`, `make reset-x`,
 `make idle-power`, `make hold-area`, `make clock-report`,
-`make lockup-proof`, `make reset-race`, `make picture`.
+`make lockup-proof`, `make reset-race`, `make antenna-strict`,
+`make picture`.
 
 ## Open items
 
 signoff/pending is empty. What is open, and what the runs did not check:
 
-- `make signoff` from a fresh clone (run 46) does not run `make reset-race`,
-  the hand-over reports (timing, IR, read paths) or `make handoff`; those
-  come from run 44's database, whose netlist and DEF run 46 rebuilt byte for
-  byte.
-- The project's timing reports of run 44 (runs/timing/1.2-*) show one pin
-  over the fanout limit, eco12_324/Y, with 8 loads and an antenna diode;
-  sign-off's electrical check, which does not count diodes, passes it at 8.
-- Release 1.2's setup margin at 0.1.4 is +0.010 ns, on a report counter
+- The kit's antenna rule, read on run 47's GDS with a diode or driver
+  counted only on the layers whose metal joins it (`make antenna-strict`),
+  marks two nets, so `make signoff` fails: a gate of sample macro S2 at
+  ratio 200.2 on Metal3, by the input pins at the corner next to plan macro
+  P1, where the nearest free site for a diode lies outside both macros'
+  halos (117 macro diodes sit over 100 um from their pins, at most 274.5
+  um), and the input of place9754 at 200.6 on Metal3, on a net of standard
+  cells alone that the flow's repair with a 10% margin left alone (the same
+  net reads 200.6 on releases 1.0 and 1.1). In both, no diode or driver
+  joins the gate at or below Metal3. Run 44's GDS was not checked.
+- Run 47 was built once in an existing build folder and has not been rebuilt
+  by `make signoff` from a fresh clone; `make reset-race` was not run on it
+  (it passed on run 44).
+- The bench of releases 1.0 and 1.1 (tb/) is held fixed by the lock, so the
+  mutant that keeps the scan's read stage through MBIST (rtl/bhd_metric.sv)
+  survives that bench; the 1.2 bench catches it (runs/15).
+- The project's timing reports of run 47 (runs/timing/1.2-*) count antenna
+  diodes as loads, and show 53 pins over the fanout limit of 8 (worst
+  place9129/X, 8 loads and 8 diodes); sign-off's electrical check, which
+  does not count diodes, passes every pin at 8 or fewer.
+- Release 1.2's hold margin at 0.1.4 is +0.024 ns (plan macro P0 A_DIN[3],
+  fast corner), down from +0.050 ns before the diodes.
+- Release 1.2's setup margin at 0.1.4 is +0.011 ns, on a report counter
   bit whose events come from u_report, about 1,000 um from the register unit.
   The stage's closing rounds stop as soon as the route meets timing, and
   they cannot restructure logic: the three full stages that synthesized the
