@@ -175,5 +175,8 @@ the 0.1.3 run):
   one back (34,471 instances, 193 ports; 131 drivers without parasitics,
   each with no load). The netlist views, like the flow's final netlist,
   leave out the diodes, which the DEF and GDS hold.
+- ``make ir-reports`` at 0.1.4, with new netlist simulations (runs/ir): the
+  drops on VDD are 0.139% in shift, 0.369% in capture and 0.497% in MBIST
+  (run 44: 0.139%, 0.369% and 0.490%).
 - ``make chain-order`` left doc/scan_chains.csv unchanged, and
   ``make picture`` wrote runs/route.png.

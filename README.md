@@ -103,7 +103,7 @@ from run 13, the release run of commit 57bfed5, at revision 0.1.3.
 | Clock-pin slew, typical corner | at most 150 ps | 107.1 ps; 106.0 ps | 107.9 ps; 106.8 ps | 107.0 ps | signoff clocks |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no miss (antenna diodes are not fanout); worst SRAM pin slew 0.586 ns (at most 0.595) | no miss; worst SRAM pin slew 0.533 ns (at most 0.595) | no miss; 0.534 ns | signoff electrical |
 | Static IR drop per rail, search | 1.6% at search power | 0.334% (3.60 mV) at 38.91 mW; 0.329% at 38.32 mW | 0.333% (3.59 mV) at 38.71 mW; 0.328% at 38.13 mW | 0.328% (3.54 mV) at 38.12 mW | signoff power, ir |
-| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | run 44: 0.139%, 0.369%, 0.490% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
+| Static IR drop in shift, capture, MBIST | 2% at 1.25 times the power | 0.139%, 0.369%, 0.497% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.410%, 0.486% (VDD; activity from netlist simulations, cells at 0.1.4) | 0.137%, 0.414%, 0.487% (cells at 0.1.4) | make ir-reports |
 | DRC (main and extra rules), LVS | no marker | none; no open, no short | none; every pin on its net; no fill drawn | same | signoff drc, lvs |
 | Antenna ratio on the GDS, a diode or driver counted only on the layers that join it, macros included | Ant.b 200, no marker | **miss**: 2 nets, 200.2 (Metal3, a gate of sample macro S2 at 94.79, 237.05 um, by the input pins at its corner next to plan macro P1) and 200.6 (Metal3, place9754/A, standard cells only) | 7 nets, 200.6 to 245.0 (six macro inputs) | 7 nets, 200.6 to 245.0 | make antenna-strict |
 | Idle standard-cell power | at most 15% of full load | 8.90% (2.644 of 29.709 mW, slow corner, extracted, cells at 0.1.4) | 8.79% (2.60 of 29.56 mW, slow corner, extracted, cells at 0.1.4) | 8.87% (2.58 of 29.09 mW) | make idle-power |
