@@ -138,7 +138,9 @@ database with the kit's 0.1.4: scan-chains (441 flip-flops in each chain,
 bist-netlist, reset-x, idle-power (8.90%, 2.644 of 29.709 mW), hold-area
 (873 cells, 2.50%), clock-report and lockup-proof; ``make port-hold``
 passed at 0.1.4 (+0.127 ns, tdi) and 0.1.3 (+0.141 ns, tdi), with the fast
-SPEF of the 0.1.4 sign-off. ``make antenna-strict`` failed on two nets:
+SPEF of the 0.1.4 sign-off. ``make reset-race`` passed all 150 steps of
+cases a to e, and ``make eco-timing-after`` passed at both revisions.
+``make antenna-strict`` failed on two nets:
 
 .. code-block:: text
 

@@ -65,8 +65,7 @@ of 17 items), mutants and coverage on the patched copy, and the counter unit
 test passes, in CI. Gatesim passes 24 of 24 on the netlists of run 47. The
 reset race check (`make reset-race`, a netlist simulation with extracted cell
 delays) fails on the crossings of the patch before the first mends and
-passed on run 44's database (all 150 steps of its five cases); it was not
-run again on run 47.
+passes on run 47's database (all 150 steps of its five cases).
 Runs 27 (the first patch) and 34 (before the TAP reset mend) were 1.2
 databases with faults, and so were run 38 (before the request word mend)
 and run 44 (before the macro diodes); all four are replaced by run 47. Run
@@ -157,7 +156,7 @@ constraints, illegal macros, unconnected supplies); `signoff run --early` on
 the placed database; the floorplan check; the TAP table bench on the 1.2
 copy, whose interface the document describes; and `make lockup-proof` on its
 small bad cases, each of which must fail. On a clean clone with an empty
-HOME it took 926 s at commit fa3a21c, at the lowest priority beside
+HOME it took 919 s at commit ae1e0d5, at a low priority beside
 other runs.
 
 `make signoff` builds release 1.2 from a clean checkout: synthesis,
@@ -207,9 +206,9 @@ signoff/pending is empty. What is open, and what the runs did not check:
   cells alone that the flow's repair with a 10% margin left alone (the same
   net reads 200.6 on releases 1.0 and 1.1). In both, no diode or driver
   joins the gate at or below Metal3. Run 44's GDS was not checked.
-- Run 47 was built once in an existing build folder and has not been rebuilt
-  by `make signoff` from a fresh clone; `make reset-race` was not run on it
-  (it passed on run 44).
+- Run 47 was built once, from an empty build folder, by the stage targets
+  one at a time, and has not been rebuilt by `make signoff` from a fresh
+  clone.
 - The bench of releases 1.0 and 1.1 (tb/) is held fixed by the lock, so the
   mutant that keeps the scan's read stage through MBIST (rtl/bhd_metric.sv)
   survives that bench; the 1.2 bench catches it (runs/15).
