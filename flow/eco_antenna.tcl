@@ -171,11 +171,12 @@ global_route -congestion_iterations 100 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Nets within 10% of the limit by the flow's own count get a diode or a
-# jumper too: the kit's rule, read on the GDS, counts the drawn gates and
-# metal, and on release 1.0 it found a net of standard cells alone at 200.6
-# that the flow's count passed
-# The repair places its diodes itself, which needs the fillers out
+# The flow's antenna repair runs with a ratio margin of 10% too, since the
+# kit's rule, read on the GDS, counts the drawn gates and metal, and on
+# release 1.0 it found a net of standard cells alone at 200.6 that the flow's
+# count passed. In run 47 the margin did not reach that net, which the flow
+# reads at a cumulative 199.93. The repair places its diodes itself, which
+# needs the fillers out.
 remove_fillers
 repair_antennas -ratio_margin 10
 filler_placement $::env(FILL_CELLS)

@@ -56,9 +56,10 @@ Two ECO stages follow the request word's on its routed database
   sample macros S0 and S2); a cell input's diode goes to the nearest free
   site to its cell (median 4.8 um, at most 60.1 um). Every other cell is
   locked. The 2,131 routed nets among them are routed again (the other 128
-  are the unused B_DOUT pins of the metric banks), and nets within 10% of
-  the antenna limit by the flow's own count get the repair's diodes (10
-  nets, 11 diodes). The stage writes its database and then its extraction.
+  are the unused B_DOUT pins of the metric banks), and the flow's antenna
+  repair runs with a ratio margin of 10% (``repair_antennas -ratio_margin
+  10``), which found 10 nets and put 11 diodes on them. The stage writes
+  its database and then its extraction.
 - flow/eco_antenna_close.tcl reads that database and extraction in a
   session of its own. A trial that routed again after an extraction in the
   same session stopped on DRT-1010 (non-orthogonal wires read from the
@@ -153,8 +154,11 @@ cases a to e, and ``make eco-timing-after`` passed at both revisions.
 S2 next to plan macro P1, whose diodes stand over 100 um away (59 of S2's
 diodes, up to 274.5 um) because both halos cover the sites around that
 corner; the second is the buffer
-input that releases 1.0 and 1.1 also showed, on a net that the repair with
-a 10% margin left alone. Both stay open (README, Open items).
+input that releases 1.0 and 1.1 also showed. The flow's own check
+(``check_antennas -verbose``) reads place9754/A at a cumulative 199.93 on
+Metal3, and net434, one of the nets of S2's corner pins, at 194.82 without
+the macro's wire; the diode stage's ``repair_antennas -ratio_margin 10``
+repaired neither. Both stay open (README, Open items).
 
 Hand-over of run 47
 -------------------

@@ -25,8 +25,8 @@ against 200, so `make signoff` fails on that check (see Open items).**
 Run 47 (runs/15) is run 44's layout followed by two ECO stages on its routed
 database. flow/eco_antenna.tcl puts an antenna diode beside each of the
 2,180 macro inputs and each of the 489 cell inputs on the nets that reach a
-macro pin, routes those nets again, and repairs the nets within 10% of the
-antenna limit by the flow's own count; flow/eco_antenna_close.tcl mends the
+macro pin, routes those nets again, and runs the flow's antenna repair with
+a ratio margin of 10%; flow/eco_antenna_close.tcl mends the
 29 slew misses that the new loads made at macro pins. On the GDS of releases
 1.0 and 1.1 the strict antenna check marks seven nets (ratios 200.6 to
 245.0), six of them at macro inputs. Both sign-off runs of run 47 with
@@ -203,9 +203,15 @@ signoff/pending is empty. What is open, and what the runs did not check:
   P1, where the nearest free site for a diode lies outside both macros'
   halos (117 macro diodes sit over 100 um from their pins, at most 274.5
   um), and the input of place9754 at 200.6 on Metal3, on a net of standard
-  cells alone that the flow's repair with a 10% margin left alone (the same
-  net reads 200.6 on releases 1.0 and 1.1). In both, no diode or driver
-  joins the gate at or below Metal3. Run 44's GDS was not checked.
+  cells alone (the same net reads 200.6 on releases 1.0 and 1.1). In both,
+  no diode or driver joins the gate at or below Metal3. The flow's own
+  check reads place9754/A at a cumulative 199.93 on Metal3, and a net of S2's
+  corner pins (net434) at 194.82 without the macro's wire, yet
+  `repair_antennas -ratio_margin 10` in the diode stage repaired neither: it
+  found 10 other nets. A diode forced beside every gate whose cumulative
+  ratio by the flow's count is within a margin of the limit, read from
+  `check_antennas -verbose`, is the next step that this reading suggests; it
+  was not tried. Run 44's GDS was not checked.
 - Run 47 was built once, from an empty build folder, by the stage targets
   one at a time, and has not been rebuilt by `make signoff` from a fresh
   clone.
