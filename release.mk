@@ -4,8 +4,9 @@
 # followed by a small ECO on its routed database. The stage synthesizes
 # eco/r12_rtl.patch alone, applied to a copy in R12_STAGE_SRC. The release's
 # RTL and testbench add eco/r12_tap_word.patch (the reset of the TAP's request
-# word, which flow/eco_tap_word.tcl lays out) and eco/r12_bench.patch, in
-# R12_SRC. rtl/, tb/ and tests/ of the checkout are never changed.
+# word, which flow/eco_tap_word.tcl lays out, and a comment of the TAP) and
+# eco/r12_bench.patch, in R12_SRC. rtl/, tb/ and tests/ of the checkout are
+# never changed.
 R12_SRC     := build/r12/final
 R12_STAGING := build/r12/staging
 R12_STAGE_SRC := build/r12/src

@@ -252,12 +252,14 @@ An MBIST_STATUS snapshot is requested from the core at the Update-IR that
 selects MBIST_STATUS or MBIST_CTRL, and again after each answer for as long as
 either stays selected. The first snapshot arrives before the earliest
 Capture-DR that can follow the Update-IR. One round trip takes six tck cycles
-at the rated clocks, and a captured snapshot is at most ten tck cycles old,
-counting the wait behind an APB access that the core serves first, so a poll
-of bist_busy through MBIST_CTRL sees the end of MBIST. A capture less than
-one round trip after an MBIST_CTRL start can still show bist_busy 0, so begin
-a poll for the end one round trip after the start. While the core is in
-reset a snapshot reads 0, and an MBIST_CTRL start is lost.
+at the rated clocks. An MBIST_CTRL start waits for the status request in
+flight and then takes a round trip of its own, so a capture less than 20 tck
+cycles after a start can still show the snapshot from before it. Begin a poll
+for the end of MBIST 20 tck cycles after the last start. Outside those 20
+cycles a captured snapshot is at most ten tck cycles old, counting the wait
+behind an APB access that the core serves first, so a poll of bist_busy
+through MBIST_CTRL sees the end of MBIST. While the core is in reset a
+snapshot reads 0, and an MBIST_CTRL start is lost.
 
 test_mode is 0 after trst_n and after Test-Logic-Reset. While it is 1, every
 reset synchronizer passes its reset pin straight through.

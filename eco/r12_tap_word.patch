@@ -29,3 +29,20 @@ diff -ruN a/rtl/bhd_cdc.sv b/rtl/bhd_cdc.sv
        request_q <= '0;
      end else if (link_start) begin
        request_q <= src_request;
+diff -ruN a/rtl/bhd_tap.sv b/rtl/bhd_tap.sv
+--- a/rtl/bhd_tap.sv
++++ b/rtl/bhd_tap.sv
+@@ -176,8 +176,11 @@
+                       || (entering_update_dr && (ir_q == MBIST_STATUS || ir_q == MBIST_CTRL));
+ 
+   // Send a start ahead of a status read
+-  // While MBIST_CTRL or MBIST_STATUS is selected the snapshot is refreshed
+-  // back to back, so that a capture is never more than one round trip old.
++  // While MBIST_CTRL or MBIST_STATUS is selected a status request is always
++  // in flight or waiting. A start waits for the request in flight and takes a
++  // round trip of its own, and only the status request after it loads the
++  // snapshot, so the first snapshot that shows a start can come up to three
++  // round trips after its Update-DR.
+   assign status_selected = ir_q == MBIST_STATUS || ir_q == MBIST_CTRL;
+   assign start_wanted = start_event | start_pending_q;
+   assign status_wanted = status_event | status_pending_q | status_selected;

@@ -82,9 +82,9 @@ Two ECO stages follow the request word's on its routed database
    ECO close end: 0 slew and 0 capacitance misses, setup 0.011 ns, hold 0.024 ns
 
 The hold margin at 0.1.4 falls from +0.050 ns to +0.024 ns, at plan macro P0
-A_DIN[3] (fast corner). The sign-off
-goals of the two 1.2 configurations now allow the diodes (cells_added at
-most 4,500) and the moved drivers (cells_moved at most 10).
+A_DIN[3] (fast corner). The sign-off goals of the two 1.2 configurations hold
+cells_added at most 1,700, which does not count the diodes, and now allow the
+moved drivers (cells_moved at most 5).
 
 Run 47 is a build from an empty build folder at 8 threads, with the stages
 of commit 175b5b9: the 1.0 flow, the Liberty ECO and the 1.2 stages, as
